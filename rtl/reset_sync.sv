@@ -1,0 +1,29 @@
+// Reset synchronizer: asynchronous assertion, release after two clock edges, bypassed for scan
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  clock_mux u_bypass (
+    .clk0    (stage2),
+    .clk1    (rst_n_in),
+    .sel     (test_mode),
+    .clk_out (rst_n_out)
+  );
+
+endmodule
