@@ -72,7 +72,7 @@ sample is ``{ref_i, ref_q}``.
 The pairs pass through an 8-deep FIFO into the core, which takes one pair every
 two core cycles at most. A pair that arrives at a full FIFO is dropped. Dropped
 pairs are counted in ``DROP_COUNT``, set ``STATUS.PAIR_DROP`` and are counted in
-the header of the frame whose maps they fell into.
+the header of the frame that holds the map of the next pair taken.
 
 Processing, bit exact
 ---------------------
@@ -130,7 +130,7 @@ k     a    b
 7      3   -1
 ===== ==== ====
 
-``y(n) = (rI*a + rQ*b) + j (rQ*a - rI*b)``. Each part lies in -18 to +18.
+``y(n) = (rI*a + rQ*b) + j (rQ*a - rI*b)``. Each part lies in -12 to +12.
 
 Correlation
 ~~~~~~~~~~~
@@ -212,8 +212,8 @@ Byte  Content
 2     frame sequence number, modulo 256, 0 for the first frame after reset
 3     model epoch of the maps in the frame
 4     flags: bit 0 average saturated, bit 1 a bin clipped at output,
-      bit 2 pairs dropped in this frame's maps, bit 3 averages dropped
-      since the previous frame
+      bit 2 pairs dropped in this frame's maps, bit 3 an average dropped
+      since the previous frame's average completed
 5     ``M``, maps in the average
 6, 7  pairs dropped in this frame's maps, big-endian, saturating at 65,535
 8 on  bins, two bytes each, big-endian
@@ -338,27 +338,37 @@ Tracker
 -------
 
 The tracker follows the GPS L1 C/A signal in the direct stream. It starts when
-``TRK_ENABLE`` is set (or soft reset is released with it set): the C/A
-generator starts at chip 0 after ``TRK_CODE_WAIT`` pairs, the carrier and code
-rates start at their base values and the loop integrators at zero.
+``TRK_ENABLE`` changes from 0 to 1, or when soft reset is released with it set.
+At the start both NCO phases and both loop integrators are zero, the rates are
+the base values, the state is pull-in and the lock counter is zero. Clearing
+``TRK_ENABLE`` stops the tracker and holds its state.
 
-- Carrier NCO (32 bits) adds the carrier rate each pair; the index
-  ``phase[31:29]`` rotates the direct sample by the table in `Rotation`_.
-- Code NCO (32-bit fraction) adds the code rate each pair; each carry advances
-  the code one chip, 1,023 chips a period. Prompt is the current chip, early
-  the chip half a chip ahead and late the chip half a chip behind, chosen by
-  the fraction's bit 31. Chip bit 0 is +1 and bit 1 is -1.
+- Carrier NCO (32 bits) adds the carrier rate on every pair from the first one;
+  the index ``phase[31:29]`` rotates the direct sample by the table in
+  `Rotation`_.
+- The C/A generator (G1 and G2 registers all ones at chip 0, G2 taps of the
+  PRN's phase selector) holds at chip 0 for ``TRK_CODE_WAIT`` pairs, and
+  early, prompt and late add nothing during that time. Then the code NCO
+  (32-bit fraction, starting at 0) adds the code rate on every pair, and each
+  carry advances the code one chip, 1,023 chips a period.
+- Prompt is the current chip ``i``. With fraction bit 31 set, early is chip
+  ``i+1`` and late chip ``i``; with it clear, early is chip ``i`` and late chip
+  ``i-1`` (chip 1,022 at chip 0). Chip bit 0 is +1 and bit 1 is -1.
 - Early, prompt and late I and Q are integrated over each map and dumped at the
-  map's end (16 sub-sums).
+  map's last pair (16 sub-sums).
 - At a dump: ``E = |EI| + |EQ|``, ``L = |LI| + |LQ|``, code error
   ``ec = E - L``, carrier error ``ep = (PI >= 0) ? PQ : -PQ``. The loop filters
   are ``carr_int += ep >>> KI_C``, ``carr_rate = CARR_BASE + carr_int +
   (ep >>> KP_C)``, ``code_int += ec >>> KI_D`` and ``code_rate = CODE_BASE +
-  code_int + (ec >>> KP_D)``. The new rates are in use within 5 core cycles of
-  the dump.
+  code_int + (ec >>> KP_D)``, all modulo 2^32.
+- The new rates are written 3 core cycles after the dump's pair is taken,
+  within the 5-cycle limit, and are used by the next NCO addition. At the
+  sustained rate of one pair every two core cycles, the first pair after the
+  dump still uses the old rates and the second uses the new ones.
 - Lock: a dump is good if ``|PI| >= TRK_LOCK_THRESH`` and ``|PI| >= 2*|PQ|``.
-  Four good dumps in a row take pull-in to locked; four bad dumps in a row take
-  locked back to pull-in.
+  Four good dumps in a row take pull-in to locked, and four bad dumps in a row
+  take locked back to pull-in. The counter of consecutive dumps clears on every
+  change of state.
 
 Memory BIST
 -----------
@@ -433,8 +443,8 @@ Requests that meet
   `Resets`_).
 - A completed average while the previous frame is still waiting or being sent is
   dropped and counted (see `Averaging`_).
-- A write to ``CTRL`` that sets ``TRK_ENABLE`` restarts the tracker; clearing it
-  stops the tracker and holds its state.
+- A write to ``CTRL`` that changes ``TRK_ENABLE`` from 0 to 1 restarts the
+  tracker; clearing it stops the tracker and holds its state.
 
 Scan
 ----
