@@ -341,7 +341,8 @@ The tracker follows the GPS L1 C/A signal in the direct stream. It starts when
 ``TRK_ENABLE`` changes from 0 to 1, or when soft reset is released with it set.
 At the start both NCO phases and both loop integrators are zero, the rates are
 the base values, the state is pull-in and the lock counter is zero. Clearing
-``TRK_ENABLE`` stops the tracker and holds its state.
+``TRK_ENABLE`` stops the tracker and holds its rates and sums; ``TRK_STATE``
+then reads 0, and no lock or loss event is raised.
 
 - Carrier NCO (32 bits) adds the carrier rate on every pair from the first one;
   the index ``phase[31:29]`` rotates the direct sample by the table in
@@ -353,7 +354,9 @@ the base values, the state is pull-in and the lock counter is zero. Clearing
   carry advances the code one chip, 1,023 chips a period.
 - Prompt is the current chip ``i``. With fraction bit 31 set, early is chip
   ``i+1`` and late chip ``i``; with it clear, early is chip ``i`` and late chip
-  ``i-1`` (chip 1,022 at chip 0). Chip bit 0 is +1 and bit 1 is -1.
+  ``i-1`` (chip 1,022 at chip 0). During the first half chip after the code
+  starts there is no previous chip, and late adds nothing. Chip bit 0 is +1 and
+  bit 1 is -1.
 - Early, prompt and late I and Q are integrated over each map and dumped at the
   map's last pair (16 sub-sums).
 - At a dump: ``E = |EI| + |EQ|``, ``L = |LI| + |LQ|``, code error
@@ -361,10 +364,13 @@ the base values, the state is pull-in and the lock counter is zero. Clearing
   are ``carr_int += ep >>> KI_C``, ``carr_rate = CARR_BASE + carr_int +
   (ep >>> KP_C)``, ``code_int += ec >>> KI_D`` and ``code_rate = CODE_BASE +
   code_int + (ec >>> KP_D)``, all modulo 2^32.
-- The new rates are written 3 core cycles after the dump's pair is taken,
-  within the 5-cycle limit, and are used by the next NCO addition. At the
-  sustained rate of one pair every two core cycles, the first pair after the
-  dump still uses the old rates and the second uses the new ones.
+- The new rates are in the rate registers 4 core cycles after the dump's pair
+  is taken, within the 5-cycle limit. The NCOs add two cycles after a pair is
+  taken, so every pair of the next map, from its first, uses the new rates.
+- Dumps also happen while the code waits; their sums are zero, so the rates
+  take up any new base value and the lock test sees a bad dump. The bases,
+  gains and threshold are read at each dump, the PRN and the code wait only at
+  the start.
 - Lock: a dump is good if ``|PI| >= TRK_LOCK_THRESH`` and ``|PI| >= 2*|PQ|``.
   Four good dumps in a row take pull-in to locked, and four bad dumps in a row
   take locked back to pull-in. The counter of consecutive dumps clears on every
@@ -403,8 +409,9 @@ Reset               Minimum length                 What it clears
 =================== ============================== =========================================
 
 ``rst_n`` asserts at once in every domain. It is released through a two-stage
-synchronizer in the core and sample domains (two cycles of each clock). In the
-SPI domain it acts directly, with the frame rule in `SPI`_.
+synchronizer in the core and sample domains, so the first two ``smp_clk`` edges
+after ``rst_n`` rises only release the sample domain and their pairs are not
+taken. In the SPI domain it acts directly, with the frame rule in `SPI`_.
 
 ``SOFT_RESET`` acts on the core clock only. The FIFO's write side, on the
 sample clock, is not reset by it; the read side discards what the FIFO holds by

@@ -276,6 +276,7 @@ class Tracker:
         self.code_int = 0
         self.carr_phase = 0
         self.code_pos = 0
+        self.code_started = False
         self.good_run = 0
         self.bad_run = 0
         self.state = 1
@@ -325,7 +326,12 @@ class Tracker:
         half = (pos >> 31) & 1
         early = self.code[(chip + half) % CA_LENGTH]
         prompt = self.code[chip]
-        late = self.code[(chip - 1 + half) % CA_LENGTH]
+        late = self.code[(chip - 1 + half) % CA_LENGTH].copy()
+        # the late replica has no previous chip until the first half chip has passed
+        if not self.code_started:
+            unborn = np.cumsum((chip != 0) | (half != 0)) == 0
+            late[unborn] = 0
+            self.code_started = not bool(unborn.all())
         self.sums += np.array([
             (early * y_i).sum(), (early * y_q).sum(),
             (prompt * y_i).sum(), (prompt * y_q).sum(),

@@ -453,7 +453,7 @@ def main():
     parser.add_argument("--lanes", type=int, default=32, help="LANES, 24 to 32")
     parser.add_argument("--out", type=pathlib.Path, default=REPO / "tests" / "cases")
     parser.add_argument("--only", nargs="*", help="case names")
-    parser.add_argument("--trk-rate-lag", type=int, default=1,
+    parser.add_argument("--trk-rate-lag", type=int, default=0,
                         help="pairs after a dump that still use the old tracker rates")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with --out")

@@ -246,7 +246,9 @@ def test_code_replica_half_chip():
         chip, half = divmod(pair, 2)
         prompt += code[chip]
         early += code[(chip + half) % 1023]
-        late += code[(chip - 1 + half) % 1023]
+        # no previous chip during the first half chip
+        if pair > 0:
+            late += code[(chip - 1 + half) % 1023]
     assert list(tracker.sums) == [4 * early, 2 * early, 4 * prompt, 2 * prompt, 4 * late, 2 * late]
 
 
