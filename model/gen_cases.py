@@ -450,7 +450,7 @@ def write_case(case, lanes, root, rate_lag=0):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, default=32, help="LANES, 24 to 32")
+    parser.add_argument("--lanes", type=int, default=24, help="LANES, 24 to 32")
     parser.add_argument("--out", type=pathlib.Path, default=REPO / "tests" / "cases")
     parser.add_argument("--only", nargs="*", help="case names")
     parser.add_argument("--trk-rate-lag", type=int, default=0,
