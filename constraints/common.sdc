@@ -1,0 +1,41 @@
+# Evaporite-GRC, constraints shared by every mode
+
+# uncertainty
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# clocks after the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# reset
+# rst_n asserts asynchronously in every domain and is released through reset_sync in the core and sample
+# domains, and in the SPI domain only while spi_sck is stopped. Its assertion must reach every flop well inside
+# the 40 ns minimum reset pulse, so it is bounded at 20 ns.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+# release is not timed against any clock
+set_false_path -hold -from [get_ports rst_n]
+
+# test ports, against core_clk at its pin
+# The tester drives inputs between 2 and 5 ns after the clock edge and strobes outputs 10 ns before the next
+# one. Inputs keep these figures in operation, where scan_in still reaches the flops' scan inputs.
+set tester_input_max 5.0
+set tester_input_min 2.0
+set tester_output_max 10.0
+set tester_output_min 0.0
+set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay $tester_input_max -clock core_clk -max $test_inputs
+set_input_delay $tester_input_min -clock core_clk -min $test_inputs
+set_output_delay $tester_output_max -clock core_clk -max [get_ports {scan_out[*]}]
+set_output_delay $tester_output_min -clock core_clk -min [get_ports {scan_out[*]}]

@@ -1,0 +1,93 @@
+# Evaporite-GRC, functional mode
+
+# core clock
+create_clock -name core_clk -period 8.333 [get_ports core_clk]
+
+# sample clock, forwarded by the front end
+create_clock -name smp_clk -period 16.667 [get_ports smp_clk]
+
+# SPI clock, running only during a transfer
+create_clock -name spi_sck -period 66.667 [get_ports spi_sck]
+
+# frame port clocks
+# wf_clk leaves the chip on its pad as core_clk/4. Its generated clock sits on the port and not on the divider
+# register, whose own output stops the tree builder.
+create_generated_clock -name wf_clk -source [get_ports core_clk] -divide_by 4 [get_ports wf_clk]
+
+# wf_launch clocks the frame port's output registers one core period after wf_clk rises. It is created on the
+# output of the clock mux that passes it to them (core_clk in scan).
+create_generated_clock -name wf_launch -source [get_ports core_clk] -edges {3 7 11} [get_pins {*.u_launch_mux.u_cell/X}]
+
+# operation: scan and test clocking off
+# test_mode = 0 selects the pad clocks in the clock muxes and the synchronized resets.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en = 0 keeps the scan flops on their functional inputs and the clock gates on their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/common.sdc
+
+# sample input, against smp_clk at its pin
+set samples [get_ports {smp_dir_i[*] smp_dir_q[*] smp_ref_i[*] smp_ref_q[*]}]
+set_input_delay 8.0 -clock smp_clk -max $samples
+set_input_delay 8.0 -clock smp_clk -min $samples
+
+# frame port, against wf_clk at its pin
+set frame [get_ports {wf_frame wf_data[*]}]
+set_output_delay 14.0 -clock wf_clk -max $frame
+set_output_delay 0.0 -clock wf_clk -min $frame
+
+# SPI, mode 0, against spi_sck at its pin
+# The host changes spi_mosi and spi_cs_n on the falling edge and we sample on the rising one, so 25 ns after the
+# falling edge leaves 8.3 ns. spi_miso leaves on our falling edge and must be there 25 ns before the host's rising one.
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay 25.0 -clock spi_sck -clock_fall -max $spi_inputs
+set_input_delay 0.0 -clock spi_sck -clock_fall -min $spi_inputs
+set_output_delay 25.0 -clock spi_sck -max [get_ports spi_miso]
+set_output_delay 0.0 -clock spi_sck -min [get_ports spi_miso]
+
+# spi_miso is forced low by spi_cs_n high and by rst_n low, without a clock. The host reads nothing at those
+# times, so these paths only get a bound of half an sck period on the chip. A bound that ends at a port includes
+# its port delays (25 ns at each SPI pin), so it is written as their sum plus 16.667 ns.
+set_max_delay 66.667 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+set_max_delay 41.667 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports spi_miso]
+# no hold requirement on an unclocked change
+set_false_path -hold -from [get_ports {spi_cs_n rst_n}] -to [get_ports spi_miso]
+
+# interrupt
+# host_irq is a level that the flight computer reads without a clock, so its path only needs a bound. 20 ns
+# covers the 4 mA pad into 10 pF (about 9 ns at the slow corner).
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports host_irq]
+# no hold requirement on an unclocked level
+set_false_path -hold -to [get_ports host_irq]
+
+# crossings between the sample and core clocks
+# The FIFO's Gray pointers and drop count cross through synchronizers, and its words are read under the
+# synchronized write pointer. One core period keeps the bits of each word within a cycle of each other.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+# asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
+# the read pointer crosses back into the sample domain
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+# asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
+
+# scan chain lock-up
+# The first scan chain passes from the SPI flops to the sample FIFO through a lock-up latch. Shift runs on
+# core_clk alone, so in operation the hop is only bounded like any other crossing.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks smp_clk]
+# asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks smp_clk]
+
+# crossings between the SPI and core clocks
+# Request toggles and spi_cs_n cross through synchronizers, and the held address and data are read after the
+# toggle has been synchronized. One core period keeps each word within a cycle.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks core_clk]
+# asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
+# spi_cs_n enters the core's synchronizer too. Its 25 ns input delay counts against spi_sck, so the bound is that
+# delay plus one core period.
+set_max_delay 33.333 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+# The read holding register is loaded in the core well before the SPI logic shifts it out.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sck]
+# asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]

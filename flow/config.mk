@@ -1,0 +1,37 @@
+# Evaporite-GRC layout settings, by stage of the flow
+
+# synthesis
+SYNTH_SDC = constraints/func.sdc
+
+# floorplan
+# The core is square, sized for 52% utilization by standard cells (filler and decap aside) and the seven SRAMs.
+# Die edge to core edge: 70 um seal ring offset, 70 um bond pad, 180 um pad and 40 um for the core ring.
+CORE_UTILIZATION = 0.52
+CORE_MARGIN = 360
+PAD_RING_OFFSET = 140
+KEEPOUT_SHARE = 0.2
+MACRO_HALO = 10
+PIN_CHANNEL = 60
+SOUTH_CHANNEL = 40
+PAIR_CHANNEL = 110
+PADS_WEST = u_pad_vdd_west_0 u_pad_smp_dir_i_1 u_pad_smp_dir_i_0 u_pad_iovdd_west_0 u_pad_smp_dir_q_1 u_pad_smp_dir_q_0 u_pad_smp_clk u_pad_vss_west_0 u_pad_smp_ref_i_1 u_pad_smp_ref_i_0 u_pad_iovss_west_0 u_pad_smp_ref_q_1 u_pad_smp_ref_q_0 u_pad_vdd_west_1
+PADS_EAST = u_pad_wf_clk u_pad_wf_frame u_pad_wf_data_7 u_pad_vdd_east_0 u_pad_wf_data_6 u_pad_wf_data_5 u_pad_iovdd_east_0 u_pad_wf_data_4 u_pad_wf_data_3 u_pad_iovss_east_0 u_pad_wf_data_2 u_pad_vss_east_0 u_pad_wf_data_1 u_pad_wf_data_0
+PADS_NORTH = u_pad_iovdd_north_0 u_pad_vdd_north_0 u_pad_iovss_north_0 u_pad_spi_sck u_pad_spi_cs_n u_pad_vss_north_0 u_pad_spi_mosi u_pad_spi_miso u_pad_iovdd_north_1 u_pad_vdd_north_1 u_pad_host_irq u_pad_iovss_north_1 u_pad_vss_north_1 u_pad_iovdd_north_2
+PADS_SOUTH = u_pad_scan_in_0 u_pad_vss_south_0 u_pad_scan_in_1 u_pad_scan_in_2 u_pad_iovss_south_0 u_pad_vdd_south_0 u_pad_core_clk u_pad_rst_n u_pad_test_mode u_pad_scan_en u_pad_scan_out_0 u_pad_vss_south_1 u_pad_scan_out_1 u_pad_scan_out_2
+# Metal1 carries the rails and the cells' own pins, so signals are routed on Metal2 to Metal5.
+SIGNAL_LAYERS = Metal2-Metal5
+
+# placement
+# Pads, clock gates, hold and probe cells, tri-states and fill are never chosen by repair.
+DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg13g2_antennanp \
+  sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
+PLACE_DENSITY = 0.60
+PLACE_SEED = 1
+
+# scan
+SCAN_CHAINS = 3
+SCAN_CELL = sg13g2_sdfrbp_1
+LOCKUP_CELL = sg13g2_dllrq_1
+
+# placed timing, slow corner
+TIMING_CORNER = slow
