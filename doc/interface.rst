@@ -219,8 +219,9 @@ Byte  Content
 8 on  bins, two bytes each, big-endian
 ===== ===================================================================
 
-Bins go out by lag and then by bin, ``lag 0 bin 0`` first, so a frame at
-``G = 32`` has 2,048 bin bytes and 2,056 bytes in all (8,224 core cycles).
+Bins go out by lag and then by bin, ``lag 0 bin 0`` first, so a frame has
+``64 * G`` bin bytes and ``8 + 64 * G`` bytes in all. At the chip's ``G = 24``
+that is 1,544 bytes (6,176 core cycles), and at ``G = 32`` it would be 2,056.
 Each bin is ``min(A >> OUT_SHIFT, 65535)``, where ``A`` is the 32-bit average;
 a clipped bin sets flag bit 1.
 

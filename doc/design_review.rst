@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later by reading the plan
+against the requirements. Each finding below holds a failing case that could be
+shown, the fix that the design now carries (or the reason for none), and the
+test or run that covers it. Bench runs are named as in the testbench
+(``+test=NAME``); layout runs are recorded in the runs table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Sample clock +50 ppm against a core clock at -50 ppm: 6,000 surplus
+       pairs a second overflow the FIFO after about 1 ms, and a slow sample
+       clock left the slot's behaviour open.
+     - serious
+     - Integration rule (sample clock at most half the core clock, from one
+       reference). A slot starts only on a pair in the FIFO and slot-rate
+       registers advance only on a taken pair. A full FIFO drops and counts
+       the pair in ``DROP_COUNT``, status and frame header.
+     - ``ppm +ppm=100``, ``ppm +ppm=-100``; ``workload`` at exact 2:1 clocks
+   * - R2
+     - A delay under 16 samples reads a word that is still in the packing
+       register and returns a sample 4,096 old.
+     - serious
+     - Every completed word is written to the SRAM before any read can need
+       it, and only the word still being packed is served from its register.
+     - ``delay`` (0, 7, 8, 15, 16, every delay up to 16, 4,095, slips across
+       a word boundary)
+   * - R3
+     - ``wf_data`` launched by ``core_clk`` is timed against the divided clock
+       at -5.9 ns without an exception.
+     - serious
+     - Output registers on ``wf_launch``, one core period after ``wf_clk``:
+       25 ns setup and 8.3 ns hold with no exception.
+     - ``func`` and ``mbist`` output timing of ``wf_*`` at both corners
+   * - R4
+     - ``rst_n`` rising between bits of an SPI frame starts the bit counter
+       mid-word and writes another register.
+     - serious
+     - A frame is accepted only if ``spi_cs_n`` fell after ``rst_n`` was
+       released; one under way is ignored until ``spi_cs_n`` rises.
+     - ``spi_reset`` (release in each bit of a frame)
+   * - R5
+     - Full-scale sub-sums give a power of 64 x 2^32; a 32-bit average wraps
+       and a peak leaves as a small value.
+     - serious
+     - Host-set power shift, saturating 32-bit add, sticky flag in status and
+       frame header.
+     - ``fullscale``
+   * - R6
+     - BIST started with the datapath live accesses a macro in the cycle
+       before or after ``A_BIST_EN`` changes, which the datasheet forbids and
+       the behavioural model does not show.
+     - serious
+     - BIST start sets the soft reset, the engine keeps ``A_BIST_MEN`` low a
+       cycle either side of each ``A_BIST_EN`` edge, the wrappers assert the
+       rule.
+     - ``bist`` (started in mid-traffic, wrapper assertion live); BIST on the
+       final netlist
+   * - R7
+     - A facing pair of map banks brings up to 246 nets out of a 40 um
+       channel with about 128 derated tracks.
+     - serious
+     - Channels that two macros' pins face are at least 100 um wide.
+     - Global route with no overflow at the channel mouths, congestion map
+       committed
+   * - R8
+     - A read-modify-write through the role multiplexer and a 32-bit adder
+       after a 6.5 ns SRAM clock-to-output takes about 9.2 ns.
+     - serious
+     - Every ``A_DOUT`` is registered beside its macro; the cycle is counted
+       in the latencies.
+     - Placed timing at the slow corner with the SRAM paths listed
+   * - R9
+     - A commit at a sub-sum boundary inside a map steps each lag's series and
+       smears the peak, and nothing marks the frame.
+     - minor
+     - Commits apply at the next map boundary, the average restarts, the
+       frame header carries the model epoch.
+     - ``model_sweep``
+   * - R10
+     - Decap in every free site before routing leaves no site for late
+       diodes and spare cells.
+     - minor
+     - Spares after global placement, antenna repair at global route, decap
+       leaving about 1% of sites free, filler after routing.
+     - Routed design's antenna and spare-distance checks
+   * - R11
+     - The cell limit of 62,000 reads as twice the planned 31,000.
+     - not adopted
+     - None. The figure is a ceiling against a runaway netlist; the design is
+       held near 31,000 by setting ``LANES`` after the first synthesis.
+     - Cell count in the runs table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At ``M`` = 2 a commit during map A swaps the banks and restarts the
+       average before the transform reads map A, so the frame holds A + B
+       under the new epoch, scaled with the new power shift.
+     - serious
+     - Every filled bank carries its map's tag (epoch, restart, ``M``,
+       shifts, drops); the transform and the frame port use that copy.
+     - ``model_sweep`` (``M`` = 2, commit in mid-map)
+   * - S2
+     - ``spi_cs_n`` rising four core cycles after the last bit of a write
+       resets the request toggle, which the core sees as a second request
+       with cleared address and data.
+     - serious
+     - ``spi_cs_n`` clears only the bit counter and framing state; the request
+       toggle and held address and data are reset by ``rst_n`` alone.
+     - ``regs`` (chip select raised half an ``spi_sck`` period after the last
+       edge)
+   * - S3
+     - A host that loads the next coefficient set while a commit is pending
+       gets a mix of the two sets at the boundary.
+     - serious
+     - While a commit is pending, shadow writes are rejected and set
+       ``STATUS.SHADOW_ERROR``; ``COMMIT`` reads back the pending bit.
+     - ``regs``
+   * - S4
+     - In capture (``test_mode`` = 1, ``scan_en`` = 0) the sample, SPI and core
+       flops share ``core_clk`` through different trees, and no mode checks
+       hold between them.
+     - serious
+     - The shift mode leaves ``scan_en`` free, so capture paths across the
+       merged domains are timed at 40 ns and their hold is fixed at every
+       corner.
+     - ``shift`` mode timing at the slow and fast corners
+   * - S5
+     - A bypass of the packing register and one written word reaches only
+       delay ``p + 8`` at word position ``p``, so delays 9 to 15 are wrong at
+       most positions.
+     - serious
+     - No bypass word is needed: every completed word is in the SRAM before
+       it is read, and only the word being packed comes from its register.
+     - ``delay`` (every delay from 0 to 16)
+   * - S6
+     - In scan the ``wf_launch`` registers are clocked by the divider, whose
+       flops carry scan data, and ``spi_cs_n`` idle high holds the SPI flops
+       in reset, so the chains lose bits.
+     - serious
+     - In ``test_mode`` the frame port's registers are clocked by
+       ``core_clk``, and ``spi_cs_n`` and the soft reset reset no flop.
+     - Scan shift simulation through every chain on the final netlist, with
+       ``spi_cs_n`` at both levels

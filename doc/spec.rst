@@ -1,0 +1,346 @@
+Evaporite-GRC specification
+===========================
+
+Evaporite-GRC is the correlator of an airborne GNSS-R interferometric
+altimeter. It takes 2-bit complex samples from a direct (zenith) and a
+reflected (nadir) antenna at 60 Msps, tracks the GPS L1 C/A signal in the
+direct stream, steers a delay and a carrier rotation along a model of the
+reflected path, cross-correlates the two streams over ``2*LANES`` lags and turns
+every 16 sub-sums into a delay-Doppler power map. Averaged maps leave on an
+8-bit frame port, and the flight computer controls the chip over SPI.
+
+The chip is one level, ``evaporite``, in IHP SG13G2: a flat core
+(``evaporite_core``) with seven SRAM macros inside a ring of 56 pads. The core
+runs at 120 MHz. What the pins, registers and frames look like is defined in
+the Evaporite-GRC interface document; this document explains how the chip
+produces them.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   smp_* --> smp_fifo --> slot_ctrl --+--> dly_line (u_dly_ram) --+
+   (60 MHz)   8 deep      pair slots  |                           |
+                                      +--> olm rotator -----------+--> cor_feed
+                                      |        ^ olm NCOs           |
+                                      +--> trk (tracker)            v
+                                                              cor_array (LANES lanes)
+                                                                    | drain chain
+                                                                    v
+                                                cor_drain --> u_sub_ram0/1 (ping-pong)
+                                                                    |
+                                                                    v
+                                        dop (DFT, power, average) <--> u_map_ram0..3
+                                                                    |
+                                                                    v
+                                                      wfo --> wf_clk, wf_frame, wf_data
+
+The core handles one sample pair in a two-cycle slot. A slot starts only when
+the FIFO holds a pair, and every slot-rate register (NCOs, direct chain, pair
+and sub-sum counters, delay write pointer) advances only on a taken pair, so an
+empty FIFO idles the core without corrupting any state.
+
+Clocking
+--------
+
+=============== ========== ============ ==========================================
+Clock           Source     Period       Domain
+=============== ========== ============ ==========================================
+``core_clk``    pad, south 8.333 ns     every unit but the two below
+``smp_clk``     pad, west  16.667 ns    write side of ``smp_fifo``
+``spi_sck``     pad, north 66.667 ns    shift register of ``spi_slave``
+``wf_clk``      output     33.333 ns    forwarded with the frame port, ``core_clk``/4
+``wf_launch``   internal   33.333 ns    the frame port's output registers
+=============== ========== ============ ==========================================
+
+The three input clocks are asynchronous. Every signal that crosses between
+them goes through a wrapper: ``sync_2ff`` (Gray pointers, Gray drop counter,
+chip select), ``sync_pulse`` (SPI requests) or the FIFO itself (sample words).
+Data held stable behind a synchronized request (SPI address, data and read
+value, FIFO words) is a qualified crossing.
+
+``wfo_clkgen`` divides ``core_clk`` by four with a two-bit counter.
+``wf_clk`` is the counter's top bit. ``wf_launch`` is that bit delayed by one
+core cycle, so the output registers change one core period after ``wf_clk``
+rises. The receiver has 33.3 - 8.3 = 25 ns to the next rising edge of
+``wf_clk``, less the 14 ns output delay, which leaves 11 ns for clock-to-output
+and the pad into 10 pF, and 8.3 ns of hold, without any timing exception.
+
+Sample clock rule
+~~~~~~~~~~~~~~~~~
+
+The sample clock must never run faster than half of the core clock. The board
+derives both clocks from one reference, and the FIFO then absorbs only their
+phase. We state this as an integration rule rather than size for it, because
+with free-running oscillators at +50 and -50 ppm the surplus of 6,000 pairs a
+second fills any small FIFO within milliseconds.
+
+If the rule is broken, the chip degrades gracefully. A pair that finds the FIFO
+full is dropped, ``DROP_COUNT`` and ``STATUS.PAIR_DROP`` record it, and the
+header of the frame whose maps lost pairs carries the count, so the ground
+software can discard that frame. At +100 ppm the 8-deep FIFO fills after about
+80,000 pairs and then loses one pair in 10,000. A slow sample clock only
+leaves idle cycles.
+
+Modes
+~~~~~
+
+========= ===================== ======================== ==============================
+Mode      Constraints           Clocks                   Set by
+========= ===================== ======================== ==============================
+``func``  functional SDC        all at speed             ``test_mode`` = 0, ``scan_en`` = 0
+``mbist`` memory BIST SDC       as ``func``              BIST engine owns the SRAM BIST ports
+``shift`` scan shift SDC        ``core_clk`` at 40 ns    ``test_mode`` = 1
+========= ===================== ======================== ==============================
+
+In ``test_mode`` the sample and SPI domains and the frame port's output
+registers are switched to ``core_clk`` by ``clock_mux`` wrappers, the reset
+synchronizers are bypassed, ``spi_cs_n`` and the soft reset reset no flop, and
+every clock gate is opened by ``scan_en`` on its test pin. The shift mode leaves
+``scan_en`` free, so capture paths between the merged domains are timed at
+40 ns as well, and their hold is fixed at every corner.
+
+Resets
+~~~~~~
+
+``rst_n`` asserts asynchronously in every domain and is released through
+``reset_sync`` (two flops) in the core and sample domains. The SPI shift logic
+is reset by ``rst_n`` and, for its bit counter and framing state only, by
+``spi_cs_n`` high. Because ``spi_sck`` runs only during a transfer, ``rst_n``
+can rise in the middle of one. The core therefore keeps an armed flag, cleared
+by reset and set once it sees ``spi_cs_n`` high; a frame that began before the
+flag was set is ignored until ``spi_cs_n`` rises (review finding R4). The SPI
+request toggle and the held address and data are reset by ``rst_n`` alone, so
+a chip select that rises right after the last bit of a write cannot clear the
+request while it crosses into the core.
+
+The soft reset (``CTRL.SOFT_RESET``) is a synchronous clear in the core domain.
+It clears the sample FIFO's read side, the delay line, tracker, model, lanes,
+sub-sum bank state, transform, averaging and frame port, but not the register
+file, the SPI or the BIST engine. The FIFO's write side is not touched; the read
+side takes up the synchronized write pointer, which empties the FIFO even with
+``smp_clk`` stopped. Lengths and the behaviour of every port in reset are in
+the interface document, section Resets.
+
+Units
+-----
+
+================= ====================================================== =========
+Unit              Function                                               Estimate
+================= ====================================================== =========
+``smp_fifo``      8-pair Gray-pointer FIFO, drop counter                 300
+``slot_ctrl``     pair slots, sub-sum and map counters, map tags         200
+``dly_line``      direct delay of 0 to 4,095 samples in ``u_dly_ram``    600
+``trk_*``         C/A tracker with carrier and code loops                4,000
+``olm_*``         model differences, delay and rotation NCOs, rotator    1,800
+``cor_*``         ``LANES`` lanes, direct chain, broadcast, drain        19,000
+``dop_*``         16-point DFT, power, saturating average                3,000
+``wfo_*``         frame builder and output registers                     400
+``spi_slave``,    SPI mode 0, register file, interrupt                   1,500
+``regs``
+``mbist``         March C- on all seven SRAMs                            700
+================= ====================================================== =========
+
+Cell counts after synthesis are in the runs table; ``LANES`` is set from the
+first count to come nearest 31,000 cells.
+
+Delay line
+~~~~~~~~~~
+
+Direct samples are packed eight to a 32-bit word and written into
+``u_dly_ram`` two cycles after the last pair of the word. The read for pair
+``n`` fetches the word that holds sample ``n - d(n)`` one cycle after the pair.
+Pairs are at least two cycles apart, so every completed word is already in the
+SRAM when it is read, and only a delay that reaches into the word still being
+packed is served from the packing register. The read register beside the macro
+holds the last word fetched, so a steady delay costs one read every eight pairs
+and a slip across a word boundary one more.
+
+The plan served delays under 16 from the packing register and the last written
+word, which at packing position ``p`` reaches only delay ``p + 8`` (the second
+review's fifth case). Reading every completed word from the SRAM removes that
+limit: every delay from 0 to 4,095 is served at every packing position, and no
+read ever meets a word that is still being written.
+
+Model and NCOs
+~~~~~~~~~~~~~~
+
+The host loads the reflected path's excess delay and Doppler as a start value,
+a rate and two differences for each NCO. At every sub-sum end the rates step
+by their first differences, and the first differences by the second, which
+gives a quadratic rate by forward differences. Each NCO adds its rate on every
+taken pair in one cycle, and a rate written in one cycle is used by the next
+addition. The model writes new rates in the cycle after the sub-sum end, well
+inside the 5-cycle rule; assertions in ``olm_model`` hold both rules in
+simulation.
+
+Correlator
+~~~~~~~~~~
+
+Each lane computes lag ``2k`` in the first cycle of the slot and lag ``2k+1``
+in the second, so a lane has one complex multiply-accumulate and two
+accumulator sets of 21 bits, which cannot overflow at the longest sub-sum of
+8,191 pairs (a product is at most 54, and 54 x 8,191 < 2^19). The direct
+samples shift through all lanes one step per pair. The rotated reflected sample reaches the lanes through two
+register stages, one copy for each group of eight lanes, and the dump strobe
+travels with it, so every lag closes its sub-sum on the same pair.
+
+At a sub-sum end each accumulator goes into a shadow register and restarts on
+the next product. The shadows shift lane to lane into ``cor_drain``, one lane a
+cycle, which takes ``LANES`` cycles out of at least 1,000 between sub-sum ends.
+We apply the host's shift and the saturation to 16 bits in ``cor_drain`` as the
+words leave, instead of in every lane. The result is the same, and one shifter
+replaces 128. The shift used is the one of the map that the sub-sum belongs to.
+
+Transform and averaging
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One 512x64 bank holds the 16 sub-sums of up to 32 lanes. The correlator fills
+one bank while the transform reads the other, and they swap every map. Every
+filled bank carries its map's tag: epoch, restart flag, ``M``, power and output
+shift, and the pairs dropped during the map. The transform uses that copy, not
+the live settings, so a commit applied at a map boundary never changes a map
+that is still being transformed (the second review's first case).
+
+For each lane and bin the transform reads the lane's 16 words, one a cycle,
+and runs two complex multiply-accumulates, one for each of the lane's lags,
+with the integer twiddles of the interface document. Power is exact and then
+shifted and saturated to 32 bits, and the read-modify-write into the two map
+RAMs of the averaging half adds with saturation. One word a cycle makes
+``LANES * 256`` cycles a map, 6,144 at 24 lanes (8,192 at 32), against a budget
+of 12,000 cycles, three quarters of the shortest map window of 16,000 cycles.
+
+After ``M`` maps the averaging half becomes the readout half if the frame port
+has finished the previous frame; otherwise the completed average is dropped and
+counted.
+
+Frame port
+~~~~~~~~~~
+
+With ``LANES`` = 24 a frame is 8 header bytes and 1,536 bin bytes, one byte a
+``wf_clk`` cycle, or 6,176 core cycles (8,224 at 32 lanes). That is well under
+the shortest map window of 16,000 cycles, so at ``M`` = 1 and the shortest
+sub-sum every map leaves as a frame.
+
+Memories
+--------
+
+============== =================================== ============================= ==============================
+Instance       Macro                               Use                           Access
+============== =================================== ============================= ==============================
+``u_dly_ram``  ``RM_IHPSG13_1P_512x32_c2_bm_bist`` direct delay, 4,096 samples   1 write, 1 to 2 reads / 8 pairs
+``u_sub_ram0`` ``RM_IHPSG13_1P_512x64_c2_bm_bist`` sub-sum bank 0                drain writes, transform reads
+``u_sub_ram1`` ``RM_IHPSG13_1P_512x64_c2_bm_bist`` sub-sum bank 1                drain writes, transform reads
+``u_map_ram0`` ``RM_IHPSG13_1P_512x32_c2_bm_bist`` map half 0, even lags         read-modify-write, port reads
+``u_map_ram1`` ``RM_IHPSG13_1P_512x32_c2_bm_bist`` map half 0, odd lags          read-modify-write, port reads
+``u_map_ram2`` ``RM_IHPSG13_1P_512x32_c2_bm_bist`` map half 1, even lags         read-modify-write, port reads
+``u_map_ram3`` ``RM_IHPSG13_1P_512x32_c2_bm_bist`` map half 1, odd lags          read-modify-write, port reads
+============== =================================== ============================= ==============================
+
+Each macro sits in a wrapper (``sram_512x32``, ``sram_512x64``) with ``A_DLY``
+tied high and both clocks on ``core_clk``. At the slow corner the macro's
+clock-to-output is about 6.5 ns of the 8.3 ns cycle, so every ``A_DOUT`` is
+registered in the wrapper before any multiplexer or adder (review finding R8),
+and the two-cycle read latency is counted in the delay line, transform, frame
+port and BIST. The BIST engine drives the macros' own BIST ports, so the
+functional path carries no BIST multiplexer. The macro allows no access one
+cycle before or after ``A_BIST_EN`` changes: starting BIST sets the soft reset,
+which drops every functional ``A_MEN``, the engine keeps ``A_BIST_MEN`` low for a
+cycle on each side of each ``A_BIST_EN`` edge, and the wrappers assert the rule
+in simulation (review finding R6).
+
+Sizes and budgets
+-----------------
+
+Period budget
+~~~~~~~~~~~~~
+
+At the slow corner (1.08 V, 125 C) the 8.333 ns period loses 0.25 ns to setup
+uncertainty and about 0.4 ns to the 5% derate on cells and nets, which leaves
+about 7.6 ns a stage. A scan flop costs about 0.18 ns of that against a plain
+flop. An SRAM read takes about 6.8 ns with derate, which is why its output is
+registered beside the macro.
+
+I/O budgets
+~~~~~~~~~~~
+
+=================== ============== ===================================================
+Interface           Budget         Left on chip
+=================== ============== ===================================================
+samples             8.0 ns in      16.7 - 8.0 = 8.7 ns for pad and capture
+frame port          14 ns out      25 - 14 = 11 ns for clock-to-output and pad, 8.3 ns hold
+SPI                 25 ns each way 33.3 - 25 = 8.3 ns half-period paths
+=================== ============== ===================================================
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+========================= ====================== ==================================
+Budget                    Need                   Window
+========================= ====================== ==================================
+sub-sum drain             ``LANES`` cycles       1,000 cycles (shortest sub-sum)
+Doppler transform         6,144 + pipeline       12,000 cycles (16,000 map window)
+frame                     6,176 cycles           16,000 cycles at ``M`` = 1
+throughput                2 cycles a pair        one pair every 2 core cycles
+========================= ====================== ==================================
+
+Floorplan
+---------
+
+The core is square. Its side ``S`` follows from 52% utilization: standard cells
+other than filler and decap, plus the seven macros, over the core area. The
+macros take 5 x 416.6 x 191.3 + 2 x 784.5 x 191.3 = 0.699 mm2. The first
+synthesis at 24 lanes gives 40,203 standard cells of 0.874 mm2 once every
+register is a scan flop (run syn-2 in the runs table), so
+``S`` = sqrt(1.573 / 0.52) mm, rounded up to the row and site grid, is
+1,742.6 um, and the core corner keeps ``S``/5 = 351.5 um clear. The pad ring,
+with 180 um pads, 70 um bond pads, the core ring and the seal ring, adds 363 um
+on each side, for a die of 2,468.3 um.
+
+Logic follows the data from west to east. The sample FIFO and the tracker sit
+on the west side next to the sample pads, the model and rotator centre-west,
+the SPI and register file north-centre below the SPI pads, and the lane array
+in the centre as a snake whose lane 0 starts by the delay line and whose last
+lane ends above the sub-sum banks. The transform sits in the south-east between
+the sub-sum banks and the map column, and the frame port by the east pads.
+
+Macros stay unrotated, with their pins (one edge, Metal2) facing the logic:
+
+- ``u_dly_ram`` on the north edge at the west end, pins south.
+- ``u_sub_ram0`` and ``u_sub_ram1`` along the south edge, mirrored so their
+  pins face north, with a channel between them under the clock, reset and test
+  nets from the south pads.
+- ``u_map_ram0`` to ``u_map_ram3`` in a column along the east edge below the
+  reserved corner, as two pairs whose pins face a shared channel at least
+  100 um wide that opens west towards the averaging and frame logic. A pair
+  brings 180 to 250 nets out of that mouth, which needs about 320 derated
+  tracks on Metal3 and Metal5 (review finding R7).
+
+Every macro has a placement halo. A channel that one macro's pins face is at
+least 40 um wide. A square of ``S/5`` in the north-east corner of the core
+holds no cell, wire, via, pin, fill or grid strap on any layer, because it is
+held for the process monitor and trim fuses.
+
+Power and test
+--------------
+
+The grid has Metal1 rails, Metal5 straps over the macros crossing their Metal4
+supply pins, and TopMetal1 and TopMetal2 straps over the core, with a core ring
+on TopMetal1 and TopMetal2 fed only from the six VDD and six VSS core pads.
+TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for
+over 50 um (the kit's rule TM2.bR). The specification allows 2% static drop per
+rail at 1.25 times the workload's power, so we hold the drop at the workload's
+own power to 1.6%.
+
+Every flop is a scan flop (``sg13g2_sdfrbp``) in one of three chains from
+``scan_in[2:0]`` to ``scan_out[2:0]``, stitched by location after a first
+placement, ordered by clock domain, with a lock-up latch where a chain changes
+clock tree, and never ending on a synchronizer's first stage. Clock gates are
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with their test pin on
+``scan_en``. Memory BIST is started and read over SPI (interface document,
+Memory BIST). Spare-cell groups, about 2% of cell area, are placed after global
+placement so that every cell is within 150 um of one. Antennas are repaired at
+global route. Decap fills the free row space before detailed routing, at least
+5% of row area, leaving about 1% of sites free for diodes, and plain filler
+takes the rest.
