@@ -13,12 +13,11 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_
   > $folder/hold_paths.txt
 
 # SRAM read paths, the worst through each macro's data outputs
-set stream [open $folder/sram_paths.txt w]
+file delete $folder/sram_paths.txt
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
   set outputs [get_pins -of_objects $macro -filter "direction == output"]
-  puts $stream [sta::with_output_to_variable text { report_checks -path_delay max -through $outputs -digits 3 }]
+  report_checks -path_delay max -through $outputs -digits 3 >> $folder/sram_paths.txt
 }
-close $stream
 
 # summary
 set wns [sta::worst_slack -max]
