@@ -13,29 +13,29 @@ All signal pins are 3.3 V pads. Inputs use ``sg13g2_IOPadIn``, outputs
 ``sg13g2_IOPadOut16mA`` (``wf_*``, ``spi_miso``) or ``sg13g2_IOPadOut4mA``
 (``host_irq``, ``scan_out``). Each output is rated for 10 pF.
 
-================ ===== ====== ====================================================
-Pin              Dir   Side   Function
-================ ===== ====== ====================================================
-``core_clk``     in    south  Core clock, 120 MHz (25 MHz in scan shift)
-``rst_n``        in    south  Chip reset, active low, asynchronous assertion
-``test_mode``    in    south  0 in operation, 1 for scan
-``scan_en``      in    south  Scan shift enable; 0 in operation
-``scan_in[2:0]`` in    south  Scan chain inputs
-``scan_out[2:0]`` out  south  Scan chain outputs; low in operation
-``smp_clk``      in    west   Sample clock, 60 MHz, forwarded with the samples
-``smp_dir_i[1:0]`` in  west   Direct antenna sample, in-phase
-``smp_dir_q[1:0]`` in  west   Direct antenna sample, quadrature
-``smp_ref_i[1:0]`` in  west   Reflected antenna sample, in-phase
-``smp_ref_q[1:0]`` in  west   Reflected antenna sample, quadrature
-``wf_clk``       out   east   Frame port clock, ``core_clk``/4 (30 MHz)
-``wf_frame``     out   east   High for every byte of a frame
-``wf_data[7:0]`` out   east   Frame byte
-``spi_sck``      in    north  SPI clock, mode 0, at most 15 MHz
-``spi_cs_n``     in    north  SPI chip select, active low
-``spi_mosi``     in    north  SPI data in
-``spi_miso``     out   north  SPI data out
-``host_irq``     out   north  Interrupt, active high, level
-================ ===== ====== ====================================================
+================== === ===== ====================================================
+Pin                Dir Side  Function
+================== === ===== ====================================================
+``core_clk``       in  south Core clock, 120 MHz (25 MHz in scan shift)
+``rst_n``          in  south Chip reset, active low, asynchronous assertion
+``test_mode``      in  south 0 in operation, 1 for scan
+``scan_en``        in  south Scan shift enable; 0 in operation
+``scan_in[2:0]``   in  south Scan chain inputs
+``scan_out[2:0]``  out south Scan chain outputs; low in operation
+``smp_clk``        in  west  Sample clock, 60 MHz, forwarded with the samples
+``smp_dir_i[1:0]`` in  west  Direct antenna sample, in-phase
+``smp_dir_q[1:0]`` in  west  Direct antenna sample, quadrature
+``smp_ref_i[1:0]`` in  west  Reflected antenna sample, in-phase
+``smp_ref_q[1:0]`` in  west  Reflected antenna sample, quadrature
+``wf_clk``         out east  Frame port clock, ``core_clk``/4 (30 MHz)
+``wf_frame``       out east  High for every byte of a frame
+``wf_data[7:0]``   out east  Frame byte
+``spi_sck``        in  north SPI clock, mode 0, at most 15 MHz
+``spi_cs_n``       in  north SPI chip select, active low
+``spi_mosi``       in  north SPI data in
+``spi_miso``       out north SPI data out
+``host_irq``       out north Interrupt, active high, level
+================== === ===== ====================================================
 
 Clocks
 ------
@@ -161,18 +161,18 @@ For each lag, the 16 sub-sums of a map ``x_t = S_I(t) + j S_Q(t)``
 Twiddles are ``c = round(128*cos(2*pi*u/16))`` and
 ``s = round(128*sin(2*pi*u/16))``:
 
-== ==== ==== == ==== ====
-u  c    s    u  c    s
-== ==== ==== == ==== ====
-0  128    0  8  -128    0
-1  118   49  9  -118  -49
-2   91   91  10  -91  -91
-3   49  118  11  -49 -118
-4    0  128  12    0 -128
-5  -49  118  13   49 -118
-6  -91   91  14   91  -91
-7 -118   49  15  118  -49
-== ==== ==== == ==== ====
+= ==== === == ==== ====
+u c    s   u  c    s
+= ==== === == ==== ====
+0 128  0   8  -128 0
+1 118  49  9  -118 -49
+2 91   91  10 -91  -91
+3 49   118 11 -49  -118
+4 0    128 12 0    -128
+5 -49  118 13 49   -118
+6 -91  91  14 91   -91
+7 -118 49  15 118  -49
+= ==== === == ==== ====
 
 Averaging
 ~~~~~~~~~
@@ -254,69 +254,69 @@ Registers are 32 bits wide at 7-bit addresses. Unlisted addresses read as zero
 and ignore writes. Fields not listed read as zero. Shadowed registers (S) are
 written to a shadow copy, which a commit makes active (see `Commit`_).
 
-======= ================== ====== =========== =======================================
-Address Name               Access Reset       Fields
-======= ================== ====== =========== =======================================
-0x00    ``ID``             RO     0x45560100+G [31:16] 0x4556, [15:8] version 1, [7:0] ``G``
-0x01    ``CTRL``           RW     0x00000001  [0] ``SOFT_RESET``, [1] ``TRK_ENABLE``, [2] ``WF_ENABLE``
-0x02    ``STATUS``         RW1C   0           see below
-0x03    ``IRQ_ENABLE``     RW     0           [8:0] enables ``STATUS[8:0]``
-0x04    ``COMMIT``         WO/RO  0           write bit 0 = 1 to request; reads ``[0]`` pending
-0x05    ``BIST_START``     WO     0           write bit 0 = 1 to start memory BIST
-0x08    ``SUB_LEN``        RW S   3750        [12:0] sub-sum length in pairs; below 500 acts as 500
-0x09    ``AVG_M``          RW S   1           [7:0] maps per average; 0 acts as 1
-0x0A    ``SHIFTS``         RW S   0           [2:0] ``SUB_SHIFT``, [11:8] ``PWR_SHIFT``, [20:16] ``OUT_SHIFT``
-0x0B    ``DLY_START``      RW S   0           delay NCO phase, 12.20 samples
-0x0C    ``DLY_RATE``       RW S   0           delay rate, 2^-20 samples a pair
-0x0D    ``DLY_D1``         RW S   0           first difference
-0x0E    ``DLY_D2``         RW S   0           second difference
-0x0F    ``ROT_START``      RW S   0           rotation NCO phase, 2^-32 turns
-0x10    ``ROT_RATE``       RW S   0           rotation rate, 2^-32 turns a pair
-0x11    ``ROT_D1``         RW S   0           first difference
-0x12    ``ROT_D2``         RW S   0           second difference
-0x18    ``TRK_PRN``        RW     1           [5:0] GPS PRN, 1 to 32 (other values act as 1)
-0x19    ``TRK_CODE_WAIT``  RW     0           [15:0] pairs to wait before the code starts
-0x1A    ``TRK_CARR_BASE``  RW     0           carrier rate, 2^-32 turns a pair
-0x1B    ``TRK_CODE_BASE``  RW     0x045D6388  code rate, 2^-32 chips a pair
-0x1C    ``TRK_GAINS``      RW     0x0E0C100A  [4:0] ``KP_C``, [12:8] ``KI_C``, [20:16] ``KP_D``, [28:24] ``KI_D``
-0x1D    ``TRK_LOCK_THRESH`` RW    0x000800    [23:0] prompt threshold
-0x20    ``TRK_STATE``      RO     0           [1:0] state (0 off, 1 pull-in, 2 locked), [15:8] dumps since enable (saturating)
-0x21    ``TRK_CARR_RATE``  RO     0           carrier NCO rate in use
-0x22    ``TRK_CODE_RATE``  RO     0           code NCO rate in use
-0x23    ``TRK_PROMPT_I``   RO     0           prompt I of the last dump, sign-extended
-0x24    ``TRK_PROMPT_Q``   RO     0           prompt Q of the last dump, sign-extended
-0x25    ``TRK_EARLY``      RO     0           early envelope of the last dump
-0x26    ``TRK_LATE``       RO     0           late envelope of the last dump
-0x28    ``PAIR_COUNT``     RO     0           pairs taken since soft reset was released
-0x29    ``DROP_COUNT``     RO     0           pairs dropped since ``rst_n``, saturating
-0x2A    ``AVG_DROP_COUNT`` RO     0           averages dropped since soft reset, saturating
-0x2B    ``FRAME_COUNT``    RO     0           frames sent since soft reset
-0x2C    ``EPOCH``          RO     0           [7:0] epoch of the active settings
-0x2D    ``MAP_COUNT``      RO     0           maps transformed since soft reset
-======= ================== ====== =========== =======================================
+======= =================== ====== ============ ================================================================================
+Address Name                Access Reset        Fields
+======= =================== ====== ============ ================================================================================
+0x00    ``ID``              RO     0x45560100+G [31:16] 0x4556, [15:8] version 1, [7:0] ``G``
+0x01    ``CTRL``            RW     0x00000001   [0] ``SOFT_RESET``, [1] ``TRK_ENABLE``, [2] ``WF_ENABLE``
+0x02    ``STATUS``          RW1C   0            see below
+0x03    ``IRQ_ENABLE``      RW     0            [8:0] enables ``STATUS[8:0]``
+0x04    ``COMMIT``          WO/RO  0            write bit 0 = 1 to request; reads ``[0]`` pending
+0x05    ``BIST_START``      WO     0            write bit 0 = 1 to start memory BIST
+0x08    ``SUB_LEN``         RW S   3750         [12:0] sub-sum length in pairs; below 500 acts as 500
+0x09    ``AVG_M``           RW S   1            [7:0] maps per average; 0 acts as 1
+0x0A    ``SHIFTS``          RW S   0            [2:0] ``SUB_SHIFT``, [11:8] ``PWR_SHIFT``, [20:16] ``OUT_SHIFT``
+0x0B    ``DLY_START``       RW S   0            delay NCO phase, 12.20 samples
+0x0C    ``DLY_RATE``        RW S   0            delay rate, 2^-20 samples a pair
+0x0D    ``DLY_D1``          RW S   0            first difference
+0x0E    ``DLY_D2``          RW S   0            second difference
+0x0F    ``ROT_START``       RW S   0            rotation NCO phase, 2^-32 turns
+0x10    ``ROT_RATE``        RW S   0            rotation rate, 2^-32 turns a pair
+0x11    ``ROT_D1``          RW S   0            first difference
+0x12    ``ROT_D2``          RW S   0            second difference
+0x18    ``TRK_PRN``         RW     1            [5:0] GPS PRN, 1 to 32 (other values act as 1)
+0x19    ``TRK_CODE_WAIT``   RW     0            [15:0] pairs to wait before the code starts
+0x1A    ``TRK_CARR_BASE``   RW     0            carrier rate, 2^-32 turns a pair
+0x1B    ``TRK_CODE_BASE``   RW     0x045D6388   code rate, 2^-32 chips a pair
+0x1C    ``TRK_GAINS``       RW     0x0E0C100A   [4:0] ``KP_C``, [12:8] ``KI_C``, [20:16] ``KP_D``, [28:24] ``KI_D``
+0x1D    ``TRK_LOCK_THRESH`` RW     0x000800     [23:0] prompt threshold
+0x20    ``TRK_STATE``       RO     0            [1:0] state (0 off, 1 pull-in, 2 locked), [15:8] dumps since enable (saturating)
+0x21    ``TRK_CARR_RATE``   RO     0            carrier NCO rate in use
+0x22    ``TRK_CODE_RATE``   RO     0            code NCO rate in use
+0x23    ``TRK_PROMPT_I``    RO     0            prompt I of the last dump, sign-extended
+0x24    ``TRK_PROMPT_Q``    RO     0            prompt Q of the last dump, sign-extended
+0x25    ``TRK_EARLY``       RO     0            early envelope of the last dump
+0x26    ``TRK_LATE``        RO     0            late envelope of the last dump
+0x28    ``PAIR_COUNT``      RO     0            pairs taken since soft reset was released
+0x29    ``DROP_COUNT``      RO     0            pairs dropped since ``rst_n``, saturating
+0x2A    ``AVG_DROP_COUNT``  RO     0            averages dropped since soft reset, saturating
+0x2B    ``FRAME_COUNT``     RO     0            frames sent since soft reset
+0x2C    ``EPOCH``           RO     0            [7:0] epoch of the active settings
+0x2D    ``MAP_COUNT``       RO     0            maps transformed since soft reset
+======= =================== ====== ============ ================================================================================
 
 ``STATUS`` bits 8:0 are sticky event flags, cleared by writing 1; an event in
 the same cycle as the clear wins. Bits 31:16 are live.
 
-==== ===================== ===========================================================
-Bit  Name                  Set by
-==== ===================== ===========================================================
-0    ``PAIR_DROP``         a pair dropped at a full FIFO
-1    ``AVG_SAT``           a saturated power or average
-2    ``AVG_DROP``          a completed average dropped
-3    ``FRAME_DONE``        the last byte of a frame sent
-4    ``TRK_LOCK``          the tracker entering the locked state
-5    ``TRK_LOSS``          the tracker leaving the locked state
-6    ``BIST_DONE``         memory BIST finishing
-7    ``SHADOW_ERROR``      a write to a shadowed register while a commit is pending
-8    ``COMMIT_DONE``       a commit applied
-16   ``COMMIT_PENDING``    live: a commit is waiting for the map boundary
-17   ``TRK_LOCKED``        live: tracker in the locked state
-18   ``BIST_BUSY``         live: BIST running
-19   ``BIST_FAIL``         live: the last BIST found a fault
-26:20 ``BIST_FAIL_MAP``    live: memories that failed (bit 20 delay line, 21 to 22
-                           sub-sum banks 0 and 1, 23 to 26 map banks 0 to 3)
-==== ===================== ===========================================================
+===== ================== ===========================================================
+Bit   Name               Set by
+===== ================== ===========================================================
+0     ``PAIR_DROP``      a pair dropped at a full FIFO
+1     ``AVG_SAT``        a saturated power or average
+2     ``AVG_DROP``       a completed average dropped
+3     ``FRAME_DONE``     the last byte of a frame sent
+4     ``TRK_LOCK``       the tracker entering the locked state
+5     ``TRK_LOSS``       the tracker leaving the locked state
+6     ``BIST_DONE``      memory BIST finishing
+7     ``SHADOW_ERROR``   a write to a shadowed register while a commit is pending
+8     ``COMMIT_DONE``    a commit applied
+16    ``COMMIT_PENDING`` live: a commit is waiting for the map boundary
+17    ``TRK_LOCKED``     live: tracker in the locked state
+18    ``BIST_BUSY``      live: BIST running
+19    ``BIST_FAIL``      live: the last BIST found a fault
+26:20 ``BIST_FAIL_MAP``  live: memories that failed (bit 20 delay line, 21 to 22
+                         sub-sum banks 0 and 1, 23 to 26 map banks 0 to 3)
+===== ================== ===========================================================
 
 ``host_irq`` is high while any ``STATUS[8:0] & IRQ_ENABLE[8:0]`` is set.
 
