@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, made from the
+commit it names with ``make`` and the settings committed there. Slack is in
+nanoseconds at the slow corner unless the record says otherwise. Placed runs
+use ideal clocks and placement parasitics, so hold before the clock trees is
+shown only to find the paths that will need repair.
+
+======== ============== ========= ======== ======= ======= ========== ======= ============ ========================
+Run      Stage          Commit    Setup    TNS     Hold    Overflow   DRC     Area (um2)   Record
+======== ============== ========= ======== ======= ======= ========== ======= ============ ========================
+syn-1    synthesis      39bec2d*  -        -       -       -          -       2,371,585    syn-1
+syn-2    synthesis      39bec2d   -        -       -       -          -       2,243,569    syn-1
+place-1  placed timing  a678741   +0.415   0.000   -0.541  -          -       906,948      place-1
+======== ============== ========= ======== ======= ======= ========== ======= ============ ========================
+
+``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
+``evaporite_core``. Synthesis area counts pads and SRAMs; placed area counts
+standard cells only. Overflow and DRC are for routed runs.
