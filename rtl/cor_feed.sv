@@ -120,11 +120,7 @@ module cor_feed
 
   assign cor_dir = dly_c;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (valid_4 == dly_valid)
-        else $error("cor_feed: delay line out of step with the feed");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) valid_4 == dly_valid)
+    else $error("cor_feed: delay line out of step with the feed");
 
 endmodule

@@ -230,11 +230,7 @@ module dly_line (
   end
 
   // single port, a read and a write never meet
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(read && write))
-        else $error("dly_line: read and write in the same cycle");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !(read && write))
+    else $error("dly_line: read and write in the same cycle");
 
 endmodule
