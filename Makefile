@@ -128,3 +128,34 @@ clean:
 	rm -rf $(S)
 
 FORCE:
+
+# gate-level checks on a layout netlist: GATE_NETLIST, else the newest build/flow/STAGE/*.v past synthesis
+GATE_DIR ?= build/gate
+GATE_NETLIST ?=
+
+.PHONY: gate gate-faults scan-flush reset-x bist-netlist
+gate: scan-flush reset-x bist-netlist
+
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py $(GATE_NETLIST) --out $(GATE_DIR)/scan_flush
+reset-x:
+	$(PYTHON) scripts/reset_x.py $(GATE_NETLIST) --out $(GATE_DIR)/reset_x
+bist-netlist:
+	$(PYTHON) scripts/bist_netlist.py $(GATE_NETLIST) --out $(GATE_DIR)/bist_netlist
+
+# each check on a damaged copy of the netlist: it must fail, and its report must hold the lines given
+gate_fault = mkdir -p $(GATE_DIR)/faults; \
+  $(PYTHON) tests/faults/$(1).py $(GATE_DIR)/faults/$(1).v $(GATE_NETLIST); \
+  if $(PYTHON) scripts/$(2).py $(GATE_DIR)/faults/$(1).v --out $(GATE_DIR)/faults/$(1) > $(GATE_DIR)/faults/$(1).log; then \
+    cat $(GATE_DIR)/faults/$(1).log; echo "$(2) passed the damaged netlist $(1)"; exit 1; fi; \
+  for line in $(3); do \
+    if ! grep -E "$$line" $(GATE_DIR)/faults/$(1).log; then \
+      cat $(GATE_DIR)/faults/$(1).log; echo "$(2) failed $(1) without the line $$line"; exit 1; fi; \
+  done; \
+  echo "$(2) failed the damaged netlist $(1), as it should"
+
+gate-faults:
+	$(call gate_fault,cut_scan_chain,scan_flush,'^CHAIN 1 spi_cs_n=1 .*seen never' '^CHAIN 1 spi_cs_n=0 .*seen never')
+	$(call gate_fault,cs_resets_spi_flop,scan_flush,'^CHAIN 0 spi_cs_n=1 .*seen never' '^CHAIN 0 spi_cs_n=0 .* wrong 0 unknown 0')
+	$(call gate_fault,drop_frame_reset,reset_x,'^X at .* \(in reset\):.* wf_frame')
+	$(call gate_fault,stuck_sram_output,bist_netlist,'^BIST FAIL: BIST_FAIL_MAP 0b0100000')
