@@ -133,6 +133,7 @@ class Case:
     pairs: np.ndarray
     writes: list
     tracker: bool = False
+    held: bool = False
     notes: list = field(default_factory=list)
 
 
@@ -166,8 +167,9 @@ CODE_WAIT = 600
 TRACK_GAINS = gains(0, 3, 0, 3)
 
 
-def tracked_signal(prn, doppler, code_offset_chips, amplitude, carrier_start=0x12345678):
-    code_rate = code_rate_for(doppler)
+def tracked_signal(prn, doppler, code_offset_chips, amplitude, carrier_start=0x12345678,
+                   code_rate=None):
+    code_rate = code_rate_for(doppler) if code_rate is None else code_rate
     code_start = -CODE_WAIT * code_rate - int(code_offset_chips * 2**32)
     return Signal(prn, amplitude, code_start, code_rate, carrier_start, hertz_to_rate(doppler))
 
@@ -351,9 +353,61 @@ def case_ppm():
                        "and its drop count."])
 
 
+# The bench makes a held write with the sample clock stopped after pair trigger + 1, so it
+# lands exactly where the model's landing of 1 puts it.
+def held_trigger(pair):
+    """Trigger of a held write that lands just before pair."""
+    return pair - 2
+
+
+SWEEP_PRNS = range(1, 33)
+SWEEP_SLOW_FROM = 24
+
+
+def case_prn_sweep():
+    # An error that flips bit 9 of the code phase in every core cycle cancels while pairs come
+    # two cycles apart. With pairs three cycles apart and the rate's low 10 bits at 512 it moves
+    # the code by 512 every pair, which is enough to shift code edges within a map.
+    code_rate = (code_rate_for(TRACK_DOPPLER) & ~0x3FF) | 0x200
+    segments = []
+    writes = setup(SUB_LEN=SUB_LEN, AVG_M=1, SHIFTS=shifts(0, 0, 15),
+                   DLY_START=samples_to_phase(REFLECTION_DELAY - 20.0), DLY_RATE=0, ROT_START=0,
+                   ROT_RATE=hertz_to_rate(REFLECTION_DOPPLER - BIN_SPACING),
+                   TRK_PRN=SWEEP_PRNS[0], TRK_CODE_WAIT=CODE_WAIT,
+                   TRK_CARR_BASE=hertz_to_rate(TRACK_DOPPLER), TRK_CODE_BASE=code_rate,
+                   TRK_GAINS=TRACK_GAINS, TRK_LOCK_THRESH=10000,
+                   CTRL=model.CTRL_TRK_ENABLE | model.CTRL_WF_ENABLE)
+    for index, prn in enumerate(SWEEP_PRNS):
+        # a signal of its own in every map, 0.2 chip behind the restarted replica
+        direct = tracked_signal(prn, TRACK_DOPPLER, 0.2, NOISE_RMS, carrier_start=0,
+                                code_rate=code_rate)
+        segments.append(gnss_pairs(MAP_PAIRS, seed=100 + prn, direct=direct, reflection=direct,
+                                   reflected_gain=128,
+                                   delay_start=samples_to_phase(REFLECTION_DELAY), delay_rate=0,
+                                   doppler_shift=hertz_to_rate(REFLECTION_DOPPLER)))
+        if index > 0:
+            trigger = held_trigger(index * MAP_PAIRS)
+            writes += [(trigger, model.ADDR["TRK_PRN"], prn),
+                       (trigger, model.ADDR["CTRL"], model.CTRL_WF_ENABLE),
+                       (trigger, model.ADDR["CTRL"], model.CTRL_TRK_ENABLE | model.CTRL_WF_ENABLE)]
+    return Case("prn_sweep", "C/A codes of PRNs 1 to 32, one a map. Each map carries a direct "
+                "signal of its own PRN at the noise level, 0.2 chip behind the replica, and its "
+                "reflection. Between maps the sample clock stops, and TRK_PRN is written and "
+                "TRK_ENABLE cleared and set again, so the tracker restarts exactly at the first "
+                "pair of every map and its dump at the map's end holds only that PRN.",
+                np.concatenate(segments), writes, tracker=True, held=True,
+                notes=["Every write after the set-up is held: the bench stops the sample clock "
+                       "after pair trigger + 1, makes the write and starts the clock again. The "
+                       "landing window does not apply.",
+                       f"TRK_CODE_BASE has its low 10 bits at 512. The bench takes the pairs of "
+                       f"maps {SWEEP_SLOW_FROM} to {len(SWEEP_PRNS) - 1} three core cycles "
+                       f"apart, where an error in bit 9 of the code phase shifts code edges "
+                       f"within a map."])
+
+
 def build_cases():
     return [case_workload(), case_tracker(), case_model_sweep(), case_delay(), case_delay_jump(),
-            case_fullscale(), case_avg_busy(), case_ppm()]
+            case_fullscale(), case_avg_busy(), case_ppm(), case_prn_sweep()]
 
 
 # output
@@ -368,7 +422,7 @@ def hex_lines(values, digits):
 def variants(case, lanes, rate_lag):
     """Runs at both ends of the write landing window and of the transform latency."""
     results = []
-    for landing in (1, LANDING_MAX):
+    for landing in (1,) if case.held else (1, LANDING_MAX):
         for latency in (model.TRANSFORM_LATENCY_MIN, model.TRANSFORM_LATENCY_MAX):
             results.append(model.run(case.pairs, case.writes, lanes=lanes, landing=landing,
                                      transform_latency=latency, rate_lag=rate_lag))
