@@ -1,5 +1,5 @@
-# Evaporite-GRC build: synthesis through global placement, placed timing and the checks that CI runs.
-# Each stage is redone only when the content of its inputs changes (scripts/stamp.py).
+# Evaporite-GRC build: synthesis through global placement, placed timing and the checks that CI runs, then the
+# clock tree, routing and the GDS. Each stage is redone only when the content of its inputs changes (scripts/stamp.py).
 
 include tools/tools.mk
 include flow/config.mk
@@ -11,6 +11,7 @@ SHELL = /bin/bash
 FLOW_THREADS ?= 8
 BUILD_DIR ?= build/flow
 PYTHON ?= python3
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 RTL = rtl/evaporite_pkg.sv $(filter-out rtl/evaporite_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_EXTRA ?=
 SOURCES = $(RTL) $(RTL_EXTRA)
@@ -23,17 +24,31 @@ KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
 LEF_FILES = $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
-  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(PLATFORM)/lef/bondpad_70x70.lef
 LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 RC_SETTINGS = $(PLATFORM)/setRC.tcl
+RCX_RULES = $(PLATFORM)/rcx_patterns.rules
+
+# kit views, fast corner, for the stages from the clock tree on
+FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(PLATFORM)/gds/bondpad_70x70.gds
 
 export FLOW_THREADS BUILD_DIR LEF_FILES LIB_FILES RC_SETTINGS
 export CORE_UTILIZATION CORE_MARGIN PAD_RING_OFFSET KEEPOUT_SHARE MACRO_HALO PIN_CHANNEL SOUTH_CHANNEL PAIR_CHANNEL
 export PADS_WEST PADS_EAST PADS_NORTH PADS_SOUTH SIGNAL_LAYERS PLACE_DENSITY PLACE_SEED DONT_USE_CELLS
 export SCAN_CHAINS SCAN_CELL LOCKUP_CELL
+export FAST_LIB_FILES SHIFT_SDC CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+export SPARE_PITCH SPARE_CELLS SPARE_REACH GRT_ADJUSTMENTS ANTENNA_MARGIN DIODE_CELL DECAP_CELLS DIODE_ROOM FILL_CELLS
+export BONDPAD_CELL BONDPAD_OFFSET RCX_RULES
 export FLOW_SDC = $(SYNTH_SDC)
 
 STAMP = $(PYTHON) scripts/stamp.py
@@ -45,7 +60,8 @@ layout_stage = mkdir -p $(S)/$(1); status=0; $(2) $(PNR_RUN) -log $(S)/$(1)/$(1)
   if grep -E "$(PNR_FATAL)" $(S)/$(1)/$(1).log; then echo "$(1): stopped on the lines above"; exit 1; fi; \
   if [ $$status != 0 ]; then tail -20 $(S)/$(1)/$(1).log; exit $$status; fi
 
-.PHONY: all flow synth floorplan place scan timing equiv early check-floorplan check-floorplan-fault picture clean FORCE
+.PHONY: all flow synth floorplan place scan timing cts grt route final equiv early check-floorplan check-floorplan-fault \
+  picture picture-final clean FORCE
 all: flow
 flow: timing
 
@@ -90,6 +106,67 @@ $(S)/timing/summary.txt: $(S)/timing/inputs.sha
 	cat $@
 timing: $(S)/timing/summary.txt
 
+# clock trees, and setup and hold repair at the slow and fast corners
+$(S)/cts/inputs.sha: $(S)/scan/scan.odb FORCE
+	@$(STAMP) $@ $(S)/scan/scan.def flow/cts.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) $(SETTINGS)
+$(S)/cts/cts.odb: $(S)/cts/inputs.sha
+	$(call layout_stage,cts,)
+	cat $(S)/cts/summary.txt
+cts: $(S)/cts/cts.odb
+
+# spare-cell groups, global route, antenna repair, timing at global route and decap
+$(S)/grt/inputs.sha: $(S)/cts/cts.odb FORCE
+	@$(STAMP) $@ $(S)/cts/cts.def flow/grt.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) $(SETTINGS)
+$(S)/grt/grt.odb: $(S)/grt/inputs.sha
+	$(call layout_stage,grt,GEOMETRY=$(S)/floorplan/geometry.tcl)
+	cat $(S)/grt/summary.txt
+grt: $(S)/grt/grt.odb
+
+# detailed route and filler
+$(S)/route/inputs.sha: $(S)/grt/grt.odb FORCE
+	@$(STAMP) $@ $(S)/grt/grt.def flow/route.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) $(SETTINGS)
+$(S)/route/route.odb: $(S)/route/inputs.sha
+	$(call layout_stage,route,GEOMETRY=$(S)/floorplan/geometry.tcl)
+	cat $(S)/route/summary.txt
+route: $(S)/route/route.odb
+
+# GDS with the kit's cells, seal ring and metal fill, and the DEF beside it
+$(S)/final/inputs.sha: $(S)/route/route.odb FORCE
+	@$(STAMP) $@ $(S)/route/route.def $(S)/floorplan/geometry.tcl scripts/merge_gds.py $(SETTINGS)
+$(S)/final/evaporite.gds: $(S)/final/inputs.sha
+	mkdir -p $(S)/final
+	cp $(S)/route/route.def $(S)/final/evaporite.def
+	$(PYTHON_KLAYOUT) scripts/merge_gds.py $(S)/final/evaporite.def $(foreach lef,$(LEF_FILES),--lef $(lef)) \
+	  $(foreach gds,$(GDS_FILES),--gds $(gds)) --map $(PLATFORM)/sg13g2.map --geometry $(S)/floorplan/geometry.tcl \
+	  --out $@ > $(S)/final/merge.log 2>&1 || (tail -20 $(S)/final/merge.log; exit 1)
+	tail -5 $(S)/final/merge.log
+final: $(S)/final/evaporite.gds
+
+# routed layout against its own targets, and the same check on a damaged copy
+FINAL_CHECK = $(PYTHON_KLAYOUT) scripts/check_floorplan.py --final --geometry $(S)/floorplan/geometry.tcl \
+  --spares $(S)/grt/spares.txt $(foreach lef,$(LEF_FILES),--lef $(lef))
+.PHONY: check-final check-final-fault signoff
+check-final: $(S)/final/evaporite.gds
+	$(FINAL_CHECK) $(S)/final/evaporite.def --gds $(S)/final/evaporite.gds
+check-final-fault: $(S)/final/evaporite.gds
+	mkdir -p $(S)/fault
+	$(PYTHON_KLAYOUT) tests/faults/damage_final_def.py $(S)/final/evaporite.def $(S)/fault/final.def \
+	  --gds $(S)/final/evaporite.gds $(S)/fault/final.gds
+	$(FINAL_CHECK) $(S)/fault/final.def --gds $(S)/fault/final.gds > $(S)/fault/final.txt || true
+	$(PYTHON) tests/faults/expect_failures.py $(S)/fault/final.txt $(S)/fault/final.def.expected
+
+# sign-off: the whole sign-off command on the routed layout, then the project's own checks of it. Every part
+# runs, and the target fails if any part failed.
+SIGNOFF_OUT ?= build/signoff/evaporite
+signoff: $(S)/final/evaporite.gds
+	failed=""; \
+	signoff run signoff/evaporite.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) || failed="$$failed sign-off"; \
+	$(MAKE) check-final || failed="$$failed check-final"; \
+	$(MAKE) check-final-fault || failed="$$failed check-final-fault"; \
+	$(MAKE) gate GATE_NETLIST=$(S)/route/route.v || failed="$$failed gate"; \
+	$(MAKE) gate-faults GATE_NETLIST=$(S)/route/route.v || failed="$$failed gate-faults"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: all passed"
+
 # equivalence of the placed netlist with the RTL, in functional mode
 $(S)/equiv/inputs.sha: $(S)/scan/scan.odb FORCE
 	@$(STAMP) $@ $(S)/scan/scan.v $(S)/synth/synth.v $(SOURCES) $(EQUIV_JOB) $(EQUIV_PADS) scripts/strip_ports.py $(SETTINGS)
@@ -123,6 +200,11 @@ check-floorplan-fault: $(S)/scan/scan.odb
 picture: $(S)/scan/scan.odb
 	PICTURE_DEF=$(S)/scan/scan.def PICTURE_PNG=$(S)/scan/scan.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(S)/scan/picture.log 2>&1
+
+# picture of the routed layout
+picture-final: $(S)/final/evaporite.gds
+	PICTURE_DEF=$(S)/final/evaporite.def PICTURE_PNG=$(S)/final/evaporite.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(S)/final/picture.log 2>&1
 
 clean:
 	rm -rf $(S)

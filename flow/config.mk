@@ -35,3 +35,35 @@ LOCKUP_CELL = sg13g2_dllrq_1
 
 # placed timing, slow corner
 TIMING_CORNER = slow
+
+# clock tree and repair, slow and fast corners
+# Leaves drive at most 8 pins, the kit's fanout limit. The slew aim at the clock pins is sign-off's limit at
+# typical, met here at the slow corner.
+CTS_CLUSTER_SIZE = 8
+CTS_MAX_SLEW = 0.15
+CTS_MAX_SKEW = 0.3
+SETUP_MARGIN = 0.05
+HOLD_MARGIN = 0.1
+HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+SHIFT_SDC = constraints/shift.sdc
+
+# spare cells, global route, antennas and decap
+# A group every 160 um in both directions leaves no point of the core more than 113 um from one. A group is
+# about 220 um2, so the groups come to about 2% of the cell area.
+SPARE_PITCH = 160
+SPARE_REACH = 150
+SPARE_CELLS = sg13g2_dfrbp_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 \
+  sg13g2_mux2_2 sg13g2_buf_4 sg13g2_a21oi_2 sg13g2_xor2_1 sg13g2_and2_2 sg13g2_o21ai_1
+# capacity taken off each routing layer for global routing: Metal2 is crowded by pin access and Metal3 by vias
+GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ANTENNA_MARGIN = 30
+DIODE_CELL = sg13g2_antennanp
+# Decap fills the free row space before detailed routing, but about 1% of the sites stay free for the diodes
+# that the router may still add.
+DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+DIODE_ROOM = 0.01
+BONDPAD_CELL = bondpad_70x70
+BONDPAD_OFFSET = 5.0 -70.0
+
+# detailed route and filler
+FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1

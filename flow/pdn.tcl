@@ -65,11 +65,32 @@ proc overlap {a b} {
   expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
 }
 
+# The grid's own via arrays already stand where its TopMetal2 stripes cross a ring line. A feed cut that would
+# fall on or beside one of them is left out, or the two arrays' cuts overlap and break the cut spacing.
 proc via_array {swire via box} {
   lassign $box x0 y0 x1 y1
+  set taken {}
+  foreach other [[$swire getNet] getSWires] {
+    foreach shape [$other getWires] {
+      if {[$shape isVia]} {
+        lappend taken [list [expr {[$shape xMin] - $::cut_pitch}] [expr {[$shape yMin] - $::cut_pitch}] \
+          [expr {[$shape xMax] + $::cut_pitch}] [expr {[$shape yMax] + $::cut_pitch}]]
+      }
+    }
+  }
   for {set x [expr {$x0 + $::cut_inset}]} {$x <= $x1 - $::cut_inset} {incr x $::cut_pitch} {
     for {set y [expr {$y0 + $::cut_inset}]} {$y <= $y1 - $::cut_inset} {incr y $::cut_pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
+      set free 1
+      foreach near $taken {
+        lassign $near near_x0 near_y0 near_x1 near_y1
+        if {$near_x0 <= $x && $x <= $near_x1 && $near_y0 <= $y && $y <= $near_y1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      }
     }
   }
 }

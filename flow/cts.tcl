@@ -1,0 +1,50 @@
+# Clock trees, then setup and hold repair at the slow and fast corners
+
+source flow/common.tcl
+source flow/corners.tcl
+read_corner_inputs
+read_db $::env(BUILD_DIR)/scan/scan.odb
+read_sdc -mode func $::env(FLOW_SDC)
+source $::env(RC_SETTINGS)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set folder $::env(BUILD_DIR)/cts
+file delete $folder/summary.txt
+
+# clock trees
+# One tree from core_clk reaches every register and SRAM clock pin, through the clock muxes of the sample and
+# SPI domains and of the frame port's launch clock, and through the clock gates. The leaves keep to the kit's
+# fanout limit of 8, and the slew at the clock pins is held at the slow corner to what sign-off allows at typical.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_slew $::env(CTS_MAX_SLEW) \
+  -max_skew $::env(CTS_MAX_SKEW)
+report_cts -out_file $folder/cts.txt
+
+# propagated clocks
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+write_slack_summary $folder/summary.txt "after the tree"
+
+# setup, then hold
+# Delay cells are freed for hold repair alone. The SRAMs' hold time at the data and address pins is about 0.9 ns,
+# so hold is repaired with margin.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+write_slack_summary $folder/summary.txt "after repair"
+
+# reports
+report_clock_skew > $folder/skew.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
+  -digits 3 > $folder/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 \
+  -scenes {fast shift_fast} > $folder/hold_paths.txt
+report_design_area >> $folder/summary.txt
+
+check_supplies
+write_stage cts
