@@ -166,3 +166,88 @@ Second review
        ``core_clk``, and ``spi_cs_n`` and the soft reset reset no flop.
      - Scan shift simulation through every chain on the final netlist, with
        ``spi_cs_n`` at both levels
+
+Results
+-------
+
+Every finding above has been run on the design as it stands. Bench runs pass
+in every run of the sign-off command's bench check; layout figures come from
+the routed layout route-1 and its whole sign-off run signoff-1 (runs table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 20
+
+   * - Id
+     - Result
+     - Run
+   * - R1
+     - ``ppm`` at +100 and -100 ppm passes: frames before the first drop
+       match the model, and the first drop is flagged in the frame header.
+     - bench
+   * - R2, S5
+     - ``delay`` steps every delay from 0 to 16 through every packing
+       position and passes. A copy of the RTL with the packing bypass one
+       sample off failed 1,427 of 1,544 frame bytes.
+     - bench
+   * - R3
+     - The frame port is timed against ``wf_clk`` without an exception, and
+       setup and hold pass in ``func`` and ``mbist`` at every corner.
+     - signoff-1
+   * - R4
+     - ``spi_reset`` releases ``rst_n`` in each bit of a frame and passes.
+     - bench
+   * - R5
+     - ``fullscale`` saturates sub-sums, power and average and passes.
+     - bench
+   * - R6
+     - ``bist`` starts BIST in mid-traffic with the wrapper assertions live
+       and passes. BIST over SPI also passes on the routed netlist, started
+       from idle; the quiet-cycle rule is not checked there, because the
+       kit's SRAM model does not enforce it and the assertions are not in
+       the netlist.
+     - bench, ``make gate``
+   * - R7
+     - Global route leaves one track of overflow on one Metal2 edge in the
+       map banks' channel, with free tracks beside it, and detailed routing
+       ends with no routing violation.
+     - route-1
+   * - R8
+     - Every SRAM read path meets setup with 0.65 to 0.81 ns at the slow
+       corner after placement.
+     - place-1
+   * - R9, S1
+     - ``model_sweep`` commits in mid-map at ``M`` = 2 and passes. A copy of
+       the RTL whose drain passes on the live tag instead of the map's own
+       failed ``model_sweep``, ``fullscale`` and ``regs``.
+     - bench
+   * - R10
+     - Diodes at global route and after routing leave no antenna violation,
+       with decap in 50% of the row area and about 3% of the sites left
+       free.
+     - route-1
+   * - R11
+     - 40,266 cells at 24 lanes, 9,000 above the plan's figure and well
+       under the ceiling.
+     - syn-2
+   * - S2
+     - ``regs`` raises ``spi_cs_n`` half an ``spi_sck`` period after the last
+       edge of a write, and at several later points, and checks the written
+       register and an untouched one. A copy that clears the held data on
+       ``spi_cs_n`` fails. The case's exact fault is not visible at the
+       ports: the duplicate write goes to address 0, which is read-only.
+     - bench
+   * - S3
+     - ``regs`` writes every shadowed register while a commit is pending:
+       each write is rejected, ``SHADOW_ERROR`` is set and the pending bit
+       reads back. A copy that accepts the writes fails.
+     - bench
+   * - S4
+     - The shift mode leaves ``scan_en`` free, and setup and hold pass at the
+       slow, typical and fast corners.
+     - signoff-1
+   * - S6
+     - Every chain shifts a pattern through in exactly its length on the
+       routed netlist, with ``spi_cs_n`` high and low. A netlist copy with an
+       SPI flop reset by ``spi_cs_n`` fails with ``spi_cs_n`` high.
+     - ``make gate``

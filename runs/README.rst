@@ -7,14 +7,18 @@ nanoseconds at the slow corner unless the record says otherwise. Placed runs
 use ideal clocks and placement parasitics, so hold before the clock trees is
 shown only to find the paths that will need repair.
 
-======== ============== ========= ======== ======= ======= ========== ======= ============ ========================
-Run      Stage          Commit    Setup    TNS     Hold    Overflow   DRC     Area (um2)   Record
-======== ============== ========= ======== ======= ======= ========== ======= ============ ========================
-syn-1    synthesis      39bec2d*  -        -       -       -          -       2,371,585    syn-1
-syn-2    synthesis      39bec2d   -        -       -       -          -       2,243,569    syn-1
-place-1  placed timing  a678741   +0.415   0.000   -0.541  -          -       906,948      place-1
-======== ============== ========= ======== ======= ======= ========== ======= ============ ========================
+========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
+Run        Stage          Commit    Setup    TNS     Hold    Overflow   DRC     Area (um2)   Record
+========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
+syn-1      synthesis      39bec2d*  -        -       -       -          -       2,371,585    syn-1
+syn-2      synthesis      39bec2d   -        -       -       -          -       2,243,569    syn-1
+place-1    placed timing  a678741   +0.415   0.000   -0.541  -          -       906,948      place-1
+route-1    routed (flow)  e6879e9   +0.614   0.000   +0.232  1          6       959,498      route-1
+signoff-1  sign-off       e6879e9   +0.656   0.000   +0.088  1          31,054  959,498      signoff-1
+========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
 ``evaporite_core``. Synthesis area counts pads and SRAMs; placed area counts
-standard cells only. Overflow and DRC are for routed runs.
+standard cells only. Overflow is the global route's, in tracks. DRC is the
+router's markers for route-1 and the kit's rule-deck markers for signoff-1.
+Run sign-  1's hold is at the fast corner.

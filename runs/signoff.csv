@@ -1,0 +1,16 @@
+name,figure,value
+evaporite,bench_cycles_per_sample_pair,2
+evaporite,bench_subsums_per_map,16
+evaporite,cell_area_um2,959498
+evaporite,core_area_um2,3.03627e+06
+evaporite,die_area_um2,6.0927e+06
+evaporite,excepted_endpoints,19406
+evaporite,exceptions,23
+evaporite,hold_slack_ns,0.08835
+evaporite,max_delays_ns,170
+evaporite,period_ns,8.333
+evaporite,power_mw,47.2999
+evaporite,setup_slack_ns,0.656232
+evaporite,synth_cells,40237
+evaporite,timed_endpoints,85226
+evaporite,wire_length_um,2.59467e+06
