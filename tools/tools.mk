@@ -25,3 +25,6 @@ EQUIV_RUN = $(EQUIV_TOOL) --config
 
 # messages in a layout log that stop the flow
 PNR_FATAL = \[ERROR|FLOW ERROR|not found\.|does nothing
+
+# report-only synthesis with the hierarchy kept: OUT_DIR SDC SOURCES.., REGISTER_POLICY keep or free
+SYNTHESIZE_UNITS = $(SYNTH_TOOL) tools/synth_units.tcl
