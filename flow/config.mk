@@ -4,9 +4,12 @@
 SYNTH_SDC = constraints/func.sdc
 
 # floorplan
-# The core is square, sized for 52% utilization by standard cells (filler and decap aside) and the seven SRAMs.
+# The core is square, sized for 52% utilization at the end of the flow by standard cells (filler and decap aside)
+# and the seven SRAMs. The cell area is the routed one of run route-1 (959,498 um2, with the clock trees, repair,
+# spares and diodes), about 1.10 x the synthesized area; the SRAMs add 698,804 um2.
 # Die edge to core edge: 70 um seal ring offset, 70 um bond pad, 180 um pad and 40 um for the core ring.
 CORE_UTILIZATION = 0.52
+ROUTED_CELL_AREA = 959498
 CORE_MARGIN = 360
 PAD_RING_OFFSET = 140
 KEEPOUT_SHARE = 0.2

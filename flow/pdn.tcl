@@ -48,6 +48,9 @@ set cut_inset [ord::microns_to_dbu 0.95]
 set clearance [ord::microns_to_dbu 5.0]
 set narrowest [ord::microns_to_dbu 5.0]
 set pad_depth [ord::microns_to_dbu 180.0]
+set finger_width [ord::microns_to_dbu 20.0]
+set finger_gap [ord::microns_to_dbu 5.0]
+set grid [ord::microns_to_dbu 0.01]
 
 proc shapes_on {net layer} {
   set found {}
@@ -114,14 +117,26 @@ foreach inst [$block getInsts] {
   }
   set upright [expr {$side in {west east}}]
 
-  # the net's bus in the pad, from the pin shapes on TopMetal1 farthest from the pad's outer edge
+  # the net's bus in the pad, from the pin shapes on TopMetal1 farthest from the pad's outer edge, and the pin
+  # shape on TopMetal2 there, if the pad has one
   set deepest 0
-  foreach mpin [[[$inst getMaster] findMTerm [expr {$power ? "vdd" : "vss"}]] getMPins] {
+  set deepest2 0
+  set pin_far ""
+  set mterm [[$inst getMaster] findMTerm [expr {$power ? "vdd" : "vss"}]]
+  foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       if {[$box getTechLayer] eq $top1 && [$box yMin] > $deepest} {
         set bus_near [expr {$pad_depth - [$box yMax]}]
         set bus_far [expr {$pad_depth - [$box yMin]}]
         set deepest [$box yMin]
+      }
+    }
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $top2 && [$box yMin] > $deepest2 && [$box yMax] > $deepest} {
+        set pin_far [expr {$pad_depth - [$box yMin]}]
+        set deepest2 [$box yMin]
       }
     }
   }
@@ -144,16 +159,32 @@ foreach inst [$block getInsts] {
   set layer [expr {$power || $upright ? $top2 : $top1}]
 
   # strap outline, then cut around the other net's shapes on its layer
+  # On TopMetal2 the pad's obstruction reaches over all of its own metal but the pin, so there the strap starts
+  # on the pin's shape and not at the bus below it.
   set margin [ord::microns_to_dbu 7.5]
-  switch $side {
-    west  { set box [list [expr {[$pad xMax] - $bus_far}] [expr {[$pad yMin] + $margin}] [lindex $line 2] [expr {[$pad yMax] - $margin}]] }
-    east  { set box [list [lindex $line 0] [expr {[$pad yMin] + $margin}] [expr {[$pad xMin] + $bus_far}] [expr {[$pad yMax] - $margin}]] }
-    south { set box [list [expr {[$pad xMin] + $margin}] [expr {[$pad yMax] - $bus_far}] [expr {[$pad xMax] - $margin}] [lindex $line 3]] }
-    north { set box [list [expr {[$pad xMin] + $margin}] [lindex $line 1] [expr {[$pad xMax] - $margin}] [expr {[$pad yMin] + $bus_far}]] }
+  set strap_far $bus_far
+  if {$layer eq $top2 && $pin_far ne ""} {
+    set strap_far [expr {min($bus_far, $pin_far)}]
   }
+  switch $side {
+    west  { set box [list [expr {[$pad xMax] - $strap_far}] [expr {[$pad yMin] + $margin}] [lindex $line 2] [expr {[$pad yMax] - $margin}]] }
+    east  { set box [list [lindex $line 0] [expr {[$pad yMin] + $margin}] [expr {[$pad xMin] + $strap_far}] [expr {[$pad yMax] - $margin}]] }
+    south { set box [list [expr {[$pad xMin] + $margin}] [expr {[$pad yMax] - $strap_far}] [expr {[$pad xMax] - $margin}] [lindex $line 3]] }
+    north { set box [list [expr {[$pad xMin] + $margin}] [lindex $line 1] [expr {[$pad xMax] - $margin}] [expr {[$pad yMin] + $strap_far}]] }
+  }
+  # Same-net stripes are cut around too, or a finger may end closer to one than the spacing rule allows.
   set pieces [list [expr {$upright ? [lindex $box 1] : [lindex $box 0]}] [expr {$upright ? [lindex $box 3] : [lindex $box 2]}]]
+  set reach [list [expr {[lindex $box 0] - $clearance}] [expr {[lindex $box 1] - $clearance}] \
+    [expr {[lindex $box 2] + $clearance}] [expr {[lindex $box 3] + $clearance}]]
+  set near {}
   foreach shape [shapes_on $other $layer] {
-    if {![overlap $box $shape]} continue
+    lappend near $shape
+  }
+  foreach shape [shapes_on $net $layer] {
+    if {[lindex $shape 4] ne "RING"} { lappend near $shape }
+  }
+  foreach shape $near {
+    if {![overlap $reach $shape]} continue
     set low [expr {($upright ? [lindex $shape 1] : [lindex $shape 0]) - $clearance}]
     set high [expr {($upright ? [lindex $shape 3] : [lindex $shape 2]) + $clearance}]
     set kept {}
@@ -164,18 +195,30 @@ foreach inst [$block getInsts] {
     set pieces $kept
   }
 
-  set swire [odb::dbSWire_create $net ROUTED]
+  # Fingers of at most 20 um with 5 um between them: TopMetal1 and TopMetal2 wider than 30 um would need slits,
+  # and TM2.bR asks 5 um between wide lines side by side.
+  set fingers {}
   foreach {start end} $pieces {
+    set count [expr {int(ceil(double($end - $start + $finger_gap) / ($finger_width + $finger_gap)))}]
+    set width [expr {(($end - $start - ($count - 1) * $finger_gap) / $count) / $grid * $grid}]
+    for {set index 0} {$index < $count} {incr index} {
+      set low [expr {$start + $index * ($width + $finger_gap)}]
+      lappend fingers $low [expr {$index == $count - 1 ? $end : $low + $width}]
+    }
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach {start end} $fingers {
     if {$end - $start < $narrowest} continue
     set strap [expr {$upright ? [list [lindex $box 0] $start [lindex $box 2] $end] : [list $start [lindex $box 1] $end [lindex $box 3]]}]
     odb::dbSBox_create $swire $layer {*}$strap STRIPE
 
     # vias onto the bus and onto a ring line on the other layer
     switch $side {
-      west  { set bus [list [expr {[$pad xMax] - $bus_far}] [lindex $strap 1] [expr {[$pad xMax] - $bus_near}] [lindex $strap 3]] }
-      east  { set bus [list [expr {[$pad xMin] + $bus_near}] [lindex $strap 1] [expr {[$pad xMin] + $bus_far}] [lindex $strap 3]] }
-      south { set bus [list [lindex $strap 0] [expr {[$pad yMax] - $bus_far}] [lindex $strap 2] [expr {[$pad yMax] - $bus_near}]] }
-      north { set bus [list [lindex $strap 0] [expr {[$pad yMin] + $bus_near}] [lindex $strap 2] [expr {[$pad yMin] + $bus_far}]] }
+      west  { set bus [list [expr {[$pad xMax] - $strap_far}] [lindex $strap 1] [expr {[$pad xMax] - $bus_near}] [lindex $strap 3]] }
+      east  { set bus [list [expr {[$pad xMin] + $bus_near}] [lindex $strap 1] [expr {[$pad xMin] + $strap_far}] [lindex $strap 3]] }
+      south { set bus [list [lindex $strap 0] [expr {[$pad yMax] - $strap_far}] [lindex $strap 2] [expr {[$pad yMax] - $bus_near}]] }
+      north { set bus [list [lindex $strap 0] [expr {[$pad yMin] + $bus_near}] [lindex $strap 2] [expr {[$pad yMin] + $strap_far}]] }
     }
     if {$layer ne $top1} {
       via_array $swire $via $bus

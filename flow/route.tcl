@@ -62,10 +62,50 @@ if {[check_antennas] > 0} {
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $folder/drc.rpt -verbose 1
 }
 
-# filler
+# late decap and filler
+# With the last diodes in, decap takes every gap that it fits, and only the narrower gaps get filler. The router
+# then clears any wire that comes too close to a new cell.
+filler_placement -prefix DECAP_LATE_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+foreach inst [$block getInsts] {
+  if {[string match DECAP_LATE_* [$inst getName]] && [[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  }
+}
+global_connect
+detailed_route -check_only -output_drc $folder/drc_decap.rpt
+set stream [open $folder/drc_decap.rpt]
+set late_violations [regexp -all {violation type} [read $stream]]
+close $stream
+puts "late decap: $late_violations router violations"
+if {$late_violations > 0} {
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $folder/drc.rpt -verbose 1 \
+    -skip_antennas
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# decap and filler as shares of the row sites
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_sites 0
+foreach row [$block getRows] {
+  incr row_sites [$row getSiteCount]
+}
+set decap_sites 0
+set fill_sites 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set sites [expr {[$master getWidth] / $site_width}]
+  if {[$master getName] in $::env(DECAP_CELLS)} {
+    incr decap_sites $sites
+  } elseif {[$master getName] in $::env(FILL_CELLS)} {
+    incr fill_sites $sites
+  }
+}
+set stream [open $folder/summary.txt a]
+puts $stream [format "decap              %.1f%% of the row sites" [expr {100.0 * $decap_sites / $row_sites}]]
+puts $stream [format "filler             %.2f%% of the row sites" [expr {100.0 * $fill_sites / $row_sites}]]
+close $stream
 
 # checks
 set antennas [check_antennas -report_file $folder/antennas.txt]

@@ -13,7 +13,10 @@ from collections import Counter, defaultdict
 ONE_SIDED_CHANNEL = 40.0
 TWO_SIDED_CHANNEL = 100.0
 KEEPOUT_SHARE = 0.2
-UTILIZATION_TOLERANCE = 0.05
+# Utilization is held to its target at the end of the flow. The placed layout lacks the clock trees, repair, spares
+# and diodes, about a tenth of the cell area, so it may lie lower.
+UTILIZATION_TOLERANCE = 0.01
+UTILIZATION_PLACED_BELOW = 0.04
 TM2_WIDE = 5.0
 TM2_SPACE = 5.0
 TM2_RUN = 50.0
@@ -644,9 +647,12 @@ def main():
     used = sum(area(name) for name in cells | set(macros) if not FILLER.match(master_of[name]))
     utilization = used / (side_x * side_y)
     target = float(settings["CORE_UTILIZATION"])
-    check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+    low = target - UTILIZATION_TOLERANCE - (0.0 if args.final else UTILIZATION_PLACED_BELOW)
+    high = target + UTILIZATION_TOLERANCE
+    check("utilization", low <= utilization <= high,
           f"{100 * utilization:.1f} % of the core (cells other than filler and decap, and the macros), "
-          f"target {100 * target:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f} %", figure=True)
+          f"allowed {100 * low:.0f} to {100 * high:.0f} % " + ("at the end of the flow" if args.final else "when placed"),
+          figure=True)
 
     # keep-out corner
     corner_ok = keep[2] == core[2] and keep[3] == core[3] and min(keep[2] - keep[0], keep[3] - keep[1]) >= KEEPOUT_SHARE * side_y - 0.01
@@ -864,6 +870,36 @@ def main():
         check("final/decap_share", bool(decap_masters) and decap_share >= DECAP_SHARE,
               f"decap {decap_area:.0f} um2, {100 * decap_share:.1f} % of the row area {row_area:.0f} um2, "
               f"at least {100 * DECAP_SHARE:.0f} %", figure=True)
+
+        # Decap takes every stretch of a row that the smallest decap cell fits, so filler is left only in the
+        # narrower gaps.
+        if decap_masters and all(master in sizes for master in decap_masters):
+            narrowest = min(sizes[master][0] for master in decap_masters)
+            taken = defaultdict(list)
+            for name in cells:
+                if re.match(r"sg13g2_fill_", master_of[name]):
+                    continue
+                box = boxes[name]
+                taken[round(box[1], 3)].append((box[0], box[2]))
+            for name in macros:
+                box = boxes[name]
+                for x0, y, x1, _, site in layout.rows:
+                    if box[1] - 0.001 <= y < box[3]:
+                        taken[round(y, 3)].append((box[0], box[2]))
+            wide = []
+            for x0, y, x1, _, site in layout.rows:
+                spans = sorted(span for span in taken[round(y, 3)] if span[1] > x0 and span[0] < x1)
+                at = x0
+                for start, end in spans + [(x1, x1)]:
+                    if start - at >= narrowest - 0.001:
+                        wide.append((at, y, start - at))
+                    at = max(at, end)
+            check("final/decap_gaps", not wide,
+                  f"{len(wide)} stretches of row without a cell (filler aside) that a {narrowest:.2f} um decap "
+                  f"cell fits" + (f", such as {wide[0][2]:.2f} um at ({wide[0][0]:.2f}, {wide[0][1]:.2f})"
+                                  if wide else ""), figure=True)
+        else:
+            check("final/decap_gaps", False, "no LEF size for the decap cells")
 
         # bond pads outboard of their own pads, and the interface on the sides that the specification gives
         die = settings["die_side"]

@@ -58,8 +58,8 @@ def main():
     args = parser.parse_args()
 
     setting = {name: float(os.environ[name]) for name in
-               ("CORE_UTILIZATION", "CORE_MARGIN", "KEEPOUT_SHARE", "MACRO_HALO", "PIN_CHANNEL", "PAIR_CHANNEL",
-                "SOUTH_CHANNEL")}
+               ("CORE_UTILIZATION", "ROUTED_CELL_AREA", "CORE_MARGIN", "KEEPOUT_SHARE", "MACRO_HALO", "PIN_CHANNEL",
+                "PAIR_CHANNEL", "SOUTH_CHANNEL")}
     scan_cell = os.environ["SCAN_CELL"]
 
     sizes, classes = read_lef_sizes(args.lef)
@@ -92,8 +92,10 @@ def main():
     sub_w, sub_h = sizes["RM_IHPSG13_1P_512x64_c2_bm_bist"]
     map_w, map_h = sizes["RM_IHPSG13_1P_512x32_c2_bm_bist"]
 
-    # The side follows from utilization, unless the two sub-sum banks and the channel between them need more.
-    side_by_area = snap_up(math.sqrt((cell_area + macro_area) / setting["CORE_UTILIZATION"]), ROW)
+    # The side follows from utilization at the end of the flow, unless the two sub-sum banks and the channel between
+    # them need more. The synthesized cells leave out the clock trees, repair, spares and diodes, so the routed cell
+    # area of the flow settings sets the side; the synthesis count is reported beside it.
+    side_by_area = snap_up(math.sqrt((setting["ROUTED_CELL_AREA"] + macro_area) / setting["CORE_UTILIZATION"]), ROW)
     side_by_banks = snap_up(2 * sub_w + setting["SOUTH_CHANNEL"], ROW)
     side = max(side_by_area, side_by_banks)
     margin = snap_up(setting["CORE_MARGIN"], CORNER_GRID)
@@ -151,15 +153,19 @@ def main():
             tcl.write(f"  {{{{{name}}} {orient} {x:.2f} {y:.2f}}}\n")
         tcl.write("}\n")
 
-    utilization = (cell_area + macro_area) / (side * side)
+    utilization = (setting["ROUTED_CELL_AREA"] + macro_area) / (side * (x1 - x0))
+    placed = (cell_area + macro_area) / (side * (x1 - x0))
     with open(args.report, "w") as report:
         report.write(f"standard cells      {cell_count} ({cell_area:.0f} um2, registers as {scan_cell})\n")
+        report.write(f"routed cells        {setting['ROUTED_CELL_AREA']:.0f} um2 expected, "
+                     f"{setting['ROUTED_CELL_AREA'] / cell_area:.3f} x the synthesized area\n")
         report.write(f"macros              {len(macros)} ({macro_area:.0f} um2)\n")
         report.write(f"core side by area   {side_by_area:.2f} um\n")
         report.write(f"core side by banks  {side_by_banks:.2f} um\n")
         report.write(f"core side S         {side:.2f} um\n")
-        report.write(f"die side            {die:.2f} um\n")
-        report.write(f"utilization         {100 * utilization:.1f} %\n")
+        report.write(f"core                {x1 - x0:.2f} x {side:.2f} um\n")
+        report.write(f"die side            {die:.2f} um, {die * die:.0f} um2\n")
+        report.write(f"utilization         {100 * utilization:.1f} % routed, {100 * placed:.1f} % as synthesized\n")
         report.write(f"keep-out corner     {keep:.2f} um\n")
         report.write(f"south channel       {south_channel:.1f} um\n")
         report.write(f"map column top      {column_top - y0:.1f} um above the core's south edge\n")

@@ -18,12 +18,16 @@ ACTIV_SQUARE = (0.0, 0.0, 3.4, 3.4)
 POLY_BARS = ((4.5, 0.0, 8.9, 1.4), (4.5, 2.5, 8.9, 3.9))
 # distance of front-end fill from the outline of every cell, macro and pad, and from the seal ring
 FRONT_END_CLEARANCE = 2.0
+DRAWING_GRID = 0.005
 # Added metal fill: 5 x 1 um bars and 1 um squares, 0.44 um from other fill and from all other metal (the fill
 # rules ask 0.42 from metal and at most 5 um of width). The flag tells whether the layer routes along x.
 METAL_FILL = {"Metal2": (10, False), "Metal3": (30, True), "Metal4": (50, False), "Metal5": (67, True)}
 METAL_FILL_SIZE = (5.0, 1.0)
 METAL_FILL_SPACE = 0.44
 METAL_FILL_SQUARE = 1.0
+# layers that also get pocket fill, and its tile
+POCKET_FILL = {"Metal2"}
+POCKET_TILE = 4.5
 
 
 def read_def(def_path, lefs, gds_files, map_file):
@@ -80,9 +84,27 @@ def front_end_fill(layout, top, keepout, seal_layer):
     fill_cell.shapes(layout.layer(1, FILL_DATATYPE)).insert(kdb.Box(*[int(value / dbu) for value in ACTIV_SQUARE]))
     for bar in POLY_BARS:
         fill_cell.shapes(layout.layer(5, FILL_DATATYPE)).insert(kdb.Box(*[int(value / dbu) for value in bar]))
-    pitch = kdb.Box(0, 0, int(FILL_PITCH[0] / dbu), int(FILL_PITCH[1] / dbu))
-    top.fill_region(free, fill_cell.cell_index(), pitch, kdb.Point(0, 0))
-    return sum(1 for instance in top.each_inst() if instance.cell_index == fill_cell.cell_index())
+
+    # Cells stand on a lattice from the die's origin whose pitch is a multiple of the 5 nm drawing grid, so every
+    # fill shape stays on the grid. KLayout's fill_region placed some rows 1 nm off it.
+    step_x, step_y = (int(round(value / dbu)) for value in FILL_PITCH)
+    grid = int(round(DRAWING_GRID / dbu))
+    if step_x % grid or step_y % grid:
+        sys.exit(f"merge: front-end fill pitch {FILL_PITCH} is off the {DRAWING_GRID} um grid")
+    area = free.bbox()
+    column0 = area.left // step_x
+    row0 = area.bottom // step_y
+    lattice = shape_grid(kdb.Box(column0 * step_x, row0 * step_y, area.right + step_x, area.top + step_y),
+                         step_x, step_y, 0, 0.0)
+    # the lattice's cells abut, so they are taken one by one and not merged
+    lattice.merged_semantics = False
+    kept = lattice.inside(free)
+    for box in kept.each():
+        corner = box.bbox().p1
+        if corner.x % grid or corner.y % grid:
+            sys.exit(f"merge: front-end fill cell at {corner} is off the grid")
+        top.insert(kdb.CellInstArray(fill_cell.cell_index(), kdb.Trans(corner)))
+    return kept.count()
 
 
 def clear_keepout(layout, top, keepout):
@@ -132,6 +154,21 @@ def shape_grid(area, width, height, space, shift):
     return grid
 
 
+def pocket_fill(area, blocked, space):
+    """Fill of every free pocket at least the minimum fill width across, cut into tiles no wider than the maximum.
+
+    Via landing pads leave Metal2 pockets too short for the bars and squares of the grid passes; the tiles, with
+    the fill spacing between them, take what is left."""
+    grid = int(round(DRAWING_GRID / 0.001))
+    tile = int(round(POCKET_TILE / 0.001))
+    narrowest = int(round(METAL_FILL_SQUARE / 0.001))
+    left = area.left // grid * grid
+    bottom = area.bottom // grid * grid
+    tiles = shape_grid(kdb.Box(left, bottom, area.right, area.top), tile, tile, space, 0.0)
+    free = kdb.Region(area) - blocked
+    return (free & tiles).sized(-(narrowest // 2)).sized(narrowest // 2)
+
+
 def metal_top_up(layout, top, keepout, seal_layer):
     """Fill bars and squares in the gaps that the kit's fill leaves between the routes on Metal2 to Metal5.
 
@@ -170,6 +207,10 @@ def metal_top_up(layout, top, keepout, seal_layer):
                 kept = grid.not_interacting(blocked)
                 fill += kept
                 blocked += kept.sized(space)
+        if name in POCKET_FILL:
+            pockets = pocket_fill(area, blocked, space)
+            fill += pockets
+            print(f"metal fill: {pockets.count()} pocket shapes on {name}", flush=True)
         cell = layout.create_cell(f"evaporite_fill_{name}")
         cell.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
         top.insert(kdb.CellInstArray(cell.cell_index(), kdb.Trans()))

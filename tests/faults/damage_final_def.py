@@ -101,7 +101,7 @@ for count, (index, master) in enumerate(decap):
     elif count % 40 != 1:
         drop.add(index)
         removed += 1
-expected += ["utilization", "final/decap_share"]
+expected += ["utilization", "final/decap_share", "final/decap_gaps"]
 done.append(f"{turned} decap cells turned into buffers and {removed} of the other {len(decap) - turned} removed")
 
 # one bond pad missing
