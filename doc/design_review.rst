@@ -68,7 +68,8 @@ First review
        cycle either side of each ``A_BIST_EN`` edge, the wrappers assert the
        rule.
      - ``bist`` (started in mid-traffic, wrapper assertion live); BIST on the
-       final netlist
+       final netlist with traffic before it and a quiet-cycle monitor at
+       every macro
    * - R7
      - A facing pair of map banks brings up to 246 nets out of a 40 um
        channel with about 128 derated tracks.
@@ -202,10 +203,16 @@ the routed layout route-1 and its whole sign-off run signoff-1 (runs table).
      - bench
    * - R6
      - ``bist`` starts BIST in mid-traffic with the wrapper assertions live
-       and passes. BIST over SPI also passes on the routed netlist, started
-       from idle; the quiet-cycle rule is not checked there, because the
-       kit's SRAM model does not enforce it and the assertions are not in
-       the netlist.
+       and passes. On the placed and the routed netlist (route-1), BIST is
+       started after 3,000 cycles of traffic (258 functional accesses at the
+       macros), and a monitor bound into the kit's SRAM models checks the
+       rule at each macro's pins: all 7 macros see both edges of
+       ``A_BIST_EN`` with no access in the cycle before or the cycle that
+       first samples the new value. The engine leaves exactly one such
+       cycle on each side: with the monitor set to two, every macro fails.
+       A netlist copy whose map bank 1 takes ``A_BIST_MEN`` from
+       ``A_BIST_EN`` still passes BIST and fails the monitor at both edges
+       (``make gate-faults``).
      - bench, ``make gate``
    * - R7
      - Global route leaves one track of overflow on one Metal2 edge in the
@@ -251,3 +258,48 @@ the routed layout route-1 and its whole sign-off run signoff-1 (runs table).
        routed netlist, with ``spi_cs_n`` high and low. A netlist copy with an
        SPI flop reset by ``spi_cs_n`` fails with ``spi_cs_n`` high.
      - ``make gate``
+
+Mutation check
+--------------
+
+The sign-off command's mutation check (run mut-1, on the frozen RTL) caught 28
+of its 30 mutants over all modules and 20 of 20 in control logic. The two
+survivors are answered as follows. With the bench as it now stands, the check
+catches 29 of 30 and 20 of 20 (run mut-2), and every bench run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 44 20
+
+   * - Mutant
+     - Change
+     - Answer
+     - Run
+   * - 17
+     - ``~bist_en`` stuck at 1 in the read strobe ``men & ren & ~bist_en``
+       of ``u_map_ram2``'s read register.
+     - No input at the ports reveals it while ``test_mode`` is low. The
+       strobes differ only when the bank has a functional access while
+       ``bist_en`` is high, and every map bank's ``A_MEN`` is gated by the
+       soft reset. A proof of the register file and BIST engine, with every
+       other input free, shows that the soft reset is on whenever
+       ``bist_en`` is high (``make bist-proof``). The same job with
+       ``test_mode`` free fails, as it should, on a trace that starts BIST
+       with ``test_mode`` high. The proof covers this condition, not a
+       comparison of the mutant with the design, and the sign-off command
+       still lists the mutant as a survivor. In ``test_mode`` the soft
+       reset acts on no flop, and the extra load copies the macro output
+       that the previous read has already loaded, so the mutant could show
+       only the macro's undefined output before its first read. That case
+       is not tested.
+     - ``make bist-proof``
+   * - 18
+     - ``~shift[6]`` stuck at 1 in ``read_issue``, so that every write
+       frame also issues a read of its address.
+     - ``regs`` now reads ``ID``, writes ``TRK_LOCK_THRESH`` and then reads
+       with the core clock stopped, which must return the previous read's
+       data. The mutant returns the old value of ``TRK_LOCK_THRESH`` and
+       fails. With the core clock running, a read frame always reloads the
+       holding register in time, so no test with a running clock can see
+       it.
+     - bench, mut-2

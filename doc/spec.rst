@@ -126,24 +126,72 @@ the interface document, section Resets.
 Units
 -----
 
-================= ====================================================== =========
-Unit              Function                                               Estimate
-================= ====================================================== =========
-``smp_fifo``      8-pair Gray-pointer FIFO, drop counter                 300
-``slot_ctrl``     pair slots, sub-sum and map counters, map tags         200
-``dly_line``      direct delay of 0 to 4,095 samples in ``u_dly_ram``    600
-``trk_*``         C/A tracker with carrier and code loops                4,000
-``olm_*``         model differences, delay and rotation NCOs, rotator    1,800
-``cor_*``         ``LANES`` lanes, direct chain, broadcast, drain        19,000
-``dop_*``         16-point DFT, power, saturating average                3,000
-``wfo_*``         frame builder and output registers                     400
-``spi_slave``,    SPI mode 0, register file, interrupt                   1,500
-``regs``
-``mbist``         March C- on all seven SRAMs                            700
-================= ====================================================== =========
+The plan estimated each unit before any RTL existed. The measured column
+comes from a synthesis that keeps the hierarchy (``make unit-count``, run
+units-1, on the RTL of commit ``286d7b4`` at ``LANES`` = 24). It optimizes
+across unit borders as the flat synthesis does and then charges every cell to
+the unit that holds it. It counts 39,903 standard cells against 40,203 in the
+flat run syn-2, so the figures below are within 1% of the flat netlist.
 
-Cell counts after synthesis are in the runs table; ``LANES`` is set from the
-first count to come nearest 31,000 cells.
+================= ====================================================== ========= ======== ========= ============
+Unit              Function                                               Estimate  Cells    Registers Area (um2)
+================= ====================================================== ========= ======== ========= ============
+``smp_fifo``      8-pair Gray-pointer FIFO, drop counter                 300       260      123       7,959
+``slot_ctrl``     pair slots, sub-sum and map counters, map tags         200       393      106       8,410
+``dly_line``      direct delay of 0 to 4,095 samples in ``u_dly_ram``    600       518      124       10,417
+``trk_*``         C/A tracker with carrier and code loops                4,000     5,876    555       79,929
+``olm_*``         model differences, delay and rotation NCOs             1,800     1,580    256       26,554
+``cor_*``         ``LANES`` lanes, direct chain, rotator, broadcast,     19,000    20,708   5,131     416,317
+                  drain
+``sub_banks``     read registers of ``u_sub_ram0`` and ``u_sub_ram1``    none      544      132       10,274
+``dop_*``         16-point DFT, power, saturating average                3,000     5,577    655       81,066
+``map_banks``     read registers and port selection of the map RAMs      none      582      140       10,919
+``wfo_*``         frame builder and output registers                     400       777      78        10,357
+``spi_slave``,    SPI mode 0, register file, interrupt                   1,500     2,401    922       62,524
+``regs``
+``mbist``         March C- on all seven SRAMs                            700       540      48        7,111
+core              reset synchronizers, clock multiplexers, glue          none      147      4         1,373
+total                                                                    31,500    39,903   8,274     733,210
+================= ====================================================== ========= ======== ========= ============
+
+A lane is 785 cells, of which 192 are registers: two accumulator sets and
+their shadows (168 bits), and the direct chain. The plan assumed 600, and
+the 24 lanes make 18,840 cells. The rotator has no registers of its own and
+is counted in ``cor_feed``. Synthesis moves the register file's read
+multiplexer next to the SPI read register, so ``spi_slave`` and ``regs`` are
+given together.
+
+The units that exceed their estimates most are the transform (``dop_dft``
+2,764 cells, ``dop_power`` 1,440, ``dop_avg`` 1,142), the tracker's loop
+filter (``trk_loop`` 3,397, with four 32-bit gain shifters and two
+four-operand 32-bit adders) and the lanes. The estimates left out the SRAM
+read registers (1,126 cells), which review finding R8 added.
+
+Little of this logic serves no function. A second synthesis in the same run,
+free to drop registers, finds 38 register bits that no output needs. Six of
+them (the unread map tags) are dropped by the flow's synthesis too, and the
+other 32 are in its netlist, under 0.1% of the cells:
+
+=============== ============================================================== =====
+Unit            Registers that serve no function                               Bits
+=============== ============================================================== =====
+``trk_*``       bit 0 of the six dumped sums in ``trk_corr`` and of their      13
+                copies in ``trk_loop`` (constant), one copy of ``prompt_q[1]``
+``regs``        the unused bits 5 to 7 of each field of ``TRK_GAINS``          12
+``cor_*``       three copies of the broadcast valid bit, bit 0 of the two      8
+                registered reference samples (constant) and the drain's
+                unread map tag
+``dop_*``       the unread map tag in ``dop_ctrl``, one bit of the DFT ring    4
+``wfo_*``       ``frame_next``, equal to another register                      1
+=============== ============================================================== =====
+
+The copies of the valid bit serve the fan-out to each group of eight lanes.
+The other units have none. In the tracker loop, the code error is built as its own
+eight-operand sum beside the early and late sums, which costs area but keeps
+the discriminator stage to one carry-save tree and one adder. No unit carries
+dead logic of a size that would explain the excess, so the plan's estimates,
+not the RTL, are short by about 8,400 cells. ``LANES`` was set from the first
+count to come nearest 31,000 cells (runs table).
 
 Delay line
 ~~~~~~~~~~
@@ -248,7 +296,8 @@ functional path carries no BIST multiplexer. The macro allows no access one
 cycle before or after ``A_BIST_EN`` changes: starting BIST sets the soft reset,
 which drops every functional ``A_MEN``, the engine keeps ``A_BIST_MEN`` low for a
 cycle on each side of each ``A_BIST_EN`` edge, and the wrappers assert the rule
-in simulation (review finding R6).
+in simulation (review finding R6). The netlist BIST run checks it again with
+a monitor at every macro's pins.
 
 Sizes and budgets
 -----------------
