@@ -244,4 +244,4 @@ gate-faults:
 	$(call gate_fault,bist_men_on_edge,bist_netlist,'^BIST QUIET FAIL: .*u_map_ram1.* 0 cycles after A_BIST_EN went 1' '^BIST QUIET FAIL: .*u_map_ram1.* before A_BIST_EN went 0' '^BIST FAIL: quiet cycles around A_BIST_EN')
 
 # Targets outside the flow. They are kept out of the Makefile so that editing them redoes no layout stage.
-include mk/reports.mk
+include mk/handoff.mk mk/reports.mk

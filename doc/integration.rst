@@ -1,0 +1,501 @@
+Evaporite-GRC integration notes
+===============================
+
+Evaporite-GRC is a square die of 2,468.34 um with 56 pads, 14 a side, around
+a flat core that holds seven SRAMs. The core runs from 1.2 V and the pad ring
+from 3.3 V. These notes are for the board, package and test groups: what the
+chip needs from its clocks, reset, host and supplies, where every pad sits,
+and how the scan chains and the memory BIST are run on the tester. Pins,
+registers and frame formats are defined in the Evaporite-GRC interface
+document, and these notes repeat only what the board and the tester need.
+Every figure names the run that produced it (runs table). Layout figures come
+from the routed layout route-1 and power, drop and timing from its sign-off
+run signoff-1. The chip is not yet signed off (see `Open items`_).
+
+Clocks
+------
+
+============ ===== ============================ ===============================================
+Clock        Pin   Frequency                    Rule
+============ ===== ============================ ===============================================
+``core_clk`` south 120 MHz, 25 MHz in scan      free-running, needed by the core, registers and BIST
+``smp_clk``  west  60 MHz                       at most half of ``core_clk``, same reference
+``spi_sck``  north at most 15 MHz               runs only while ``spi_cs_n`` is low
+``wf_clk``   east  30 MHz out, ``core_clk``/4   forwarded with the frame port
+============ ===== ============================ ===============================================
+
+The three input clocks are asynchronous to each other inside the chip. The
+board must still derive ``smp_clk`` and ``core_clk`` from one reference, so
+that the sample clock never runs faster than half of the core clock (design
+review, finding R1). With two free-running oscillators at +50 and -50 ppm the
+sample FIFO would fill within milliseconds. If the rule is broken, pairs are
+dropped and counted in ``DROP_COUNT``, ``STATUS.PAIR_DROP`` and the frame
+header, so the ground software can discard the affected frames. A slower
+sample clock only leaves the core idle between pairs.
+
+The constraints take each sample to change 8.0 ns after the rising edge of
+``smp_clk`` that launched it, at the chip's pins, at the earliest and at the
+latest. The chip captures it on the next rising edge, which leaves 8.7 ns of
+the 16.7 ns period for the pad and the capture flop.
+
+Reset and start-up
+------------------
+
+``rst_n`` must be low for at least 40 ns. It clears the chip asynchronously
+whether the clocks run or not. Its release passes through two-flop
+synchronizers in the core and sample domains, so the first two ``smp_clk``
+edges after the release take no pair. A typical start is:
+
+1. Hold ``rst_n`` low for at least 40 ns, with ``spi_cs_n`` high.
+2. Release ``rst_n`` with ``core_clk`` and ``smp_clk`` running.
+3. Wait at least 50 ns before the first falling edge of ``spi_cs_n``. A frame
+   that began while ``rst_n`` was low is ignored until ``spi_cs_n`` rises
+   (design review, finding R4).
+4. Read ``ID`` (0x00). At 24 lanes it reads 0x45560118.
+5. Load the settings. ``CTRL`` comes out of reset as 0x00000001, so the
+   datapath stays in soft reset until the host writes ``CTRL``, for example
+   0x00000006 to clear ``SOFT_RESET`` and set ``TRK_ENABLE`` and
+   ``WF_ENABLE``.
+
+The soft reset (``CTRL.SOFT_RESET`` = 1) needs four core cycles, which any
+SPI write exceeds. What each port does while either reset is applied is
+tabled in the interface document, section Resets.
+
+SPI at the board
+----------------
+
+The SPI port is a mode 0 slave, MSB first. A write frame is 40 bits, a
+command byte ``{1, addr[6:0]}`` followed by 32 data bits. A read frame is 48
+bits, the command byte ``{0, addr[6:0]}``, eight ignored bits and 32 bits of
+register value on ``spi_miso``. For example, writing 0x00000006 to ``CTRL``
+sends the bytes 0x81 0x00 0x00 0x00 0x06, and reading ``STATUS`` sends 0x02
+and then 0x00 while ``spi_miso`` returns the value in the last four bytes.
+
+================================ ===================================================================
+Timing at the pins               Requirement
+================================ ===================================================================
+``spi_mosi`` and ``spi_cs_n``    change on a falling edge of ``spi_sck`` and are valid within 25 ns
+``spi_miso``                     changes on a falling edge and is valid 25 ns before the next rising
+                                 edge
+``spi_cs_n`` high between frames at least 50 ns
+first fall of ``spi_cs_n``       at least 50 ns after ``rst_n`` rises
+================================ ===================================================================
+
+``spi_miso`` is a push-pull 16 mA output that drives low whenever no read is
+in progress. It cannot share a MISO line with another slave without a buffer
+that the board enables with ``spi_cs_n``. ``host_irq`` is an active-high level
+from a 4 mA pad, and the chip bounds its path to 20 ns into 10 pF.
+
+Frame port at the board
+-----------------------
+
+``wf_clk`` is ``core_clk`` divided by four (30 MHz). ``wf_data[7:0]`` and
+``wf_frame`` change one core period (8.33 ns) after a rising edge of
+``wf_clk`` and are captured by the receiver on the next rising edge. Every
+output is rated for 10 pF on the board, and all ten frame port pads are
+``sg13g2_IOPadOut16mA``.
+
+================================= =================================================================
+Figure                            Value
+================================= =================================================================
+``wf_clk`` period                 33.33 ns
+data change after ``wf_clk`` rise about 8.3 ns by design, timed only to come no earlier than the edge
+output delay left to the board    14 ns before the capturing edge, into 10 pF
+================================= =================================================================
+
+The receiver therefore has 14 ns for its setup time and any skew between the
+``wf_clk`` and data traces. The chip's own part, 11 ns for clock to output and
+the pad into 10 pF, passes at every corner with no timing exception in run
+signoff-1 (design review, finding R3). Route ``wf_clk`` and the data lines
+with matched lengths, and keep each load at or below 10 pF, because sign-off
+judged the pads only up to that load.
+
+Supplies and power
+------------------
+
+The core supply is 1.2 V (timed from 1.08 V at 125 C to 1.32 V at -40 C) and
+the pad ring's is 3.3 V (timed from 3.0 V to 3.6 V). The core grid has a ring on
+TopMetal1 and TopMetal2 that is fed only from the six core VDD and six core
+VSS pads, and the pads' own rails are fed from five I/O VDD and five I/O VSS
+pads.
+
+===== ======== ======== ======= =======
+Side  core VDD core VSS I/O VDD I/O VSS
+===== ======== ======== ======= =======
+south 1        2        0       1
+east  1        1        1       1
+north 2        2        3       2
+west  2        1        1       1
+total 6        6        5       5
+===== ======== ======== ======= =======
+
+The drop below was computed with every core supply pad feeding its rail, so
+every supply pad must be bonded. The figures come from the workload run of
+the bench at the typical corner.
+
+============================== =========================================== ==========
+Figure                         Value                                       Run
+============================== =========================================== ==========
+power, workload                47.3 mW                                     signoff-1
+of which clock trees           7.2 mW                                      signoff-1
+of which pads                  6.0 mW                                      signoff-1
+of which SRAMs                 1.3 mW                                      signoff-1
+static IR drop, each rail      0.31% (3.7 mV) at 1 x the workload's power  signoff-1
+limit on the drop              2% at 1.25 x power, held to 1.6% at 1 x     spec
+============================== =========================================== ==========
+
+Reserved north-east corner
+--------------------------
+
+A square of 351.54 um at the north-east corner of the core is held for the
+mixed-signal group's process monitor and trim fuses. In die coordinates, with
+the origin at the die's south-west corner, it spans (1,753.74, 1,753.92) to
+(2,105.28, 2,105.46) um. In route-1 it holds no cell, wire, via, pin, fill or
+grid strap on any layer, in the DEF and in the final GDS (the routed layout
+check of ``make check-final``). The core ring runs outside the core, so it
+passes the square on its north and east sides, and the nearest pads are the
+north side's I/O VDD (pad 29) and the east side's ``wf_data[0]`` (pad 28).
+
+Pad map
+-------
+
+Pads are numbered counter-clockwise from the south-west corner: the south
+side from west to east, then the east side from south to north, the north
+side from east to west and the west side from north to south. Place counts
+along the side in the same direction. Bond pads are 70 um square, outboard of
+their pads, and their centres are given. Drive is the output pad's rating,
+and every output is rated for 10 pF.
+
+.. pad-map start
+
+The tables below are generated by ``scripts/pad_map.py`` from the routed layout of run route-1,
+in die coordinates with the origin at the die's south-west corner. ``make pad-map`` writes them again.
+
+==================== ============================================
+Outline              Lower left to upper right (um)
+==================== ============================================
+die                  (0.00, 0.00) to (2,468.34, 2,468.34)
+seal ring, drawn     (25.00, 25.00) to (2,443.34, 2,443.34)
+inside the seal ring (36.40, 36.40) to (2,431.94, 2,431.94)
+core                 (362.88, 362.88) to (2,105.28, 2,105.46)
+keep-out corner      (1,753.74, 1,753.92) to (2,105.28, 2,105.46)
+==================== ============================================
+
+=== ===== ===== ================ ======================= ======== ===== ======== ========
+Pad Side  Place Signal           Instance                Type     Drive Bond x   Bond y
+=== ===== ===== ================ ======================= ======== ===== ======== ========
+1   south 1     ``scan_in[0]``   ``u_pad_scan_in_0``     input    -     407.00   105.00
+2   south 2     ``VSS``          ``u_pad_vss_south_0``   core VSS -     534.00   105.00
+3   south 3     ``scan_in[1]``   ``u_pad_scan_in_1``     input    -     661.00   105.00
+4   south 4     ``scan_in[2]``   ``u_pad_scan_in_2``     input    -     788.00   105.00
+5   south 5     ``IOVSS``        ``u_pad_iovss_south_0`` I/O VSS  -     915.00   105.00
+6   south 6     ``VDD``          ``u_pad_vdd_south_0``   core VDD -     1,042.00 105.00
+7   south 7     ``core_clk``     ``u_pad_core_clk``      input    -     1,169.00 105.00
+8   south 8     ``rst_n``        ``u_pad_rst_n``         input    -     1,296.00 105.00
+9   south 9     ``test_mode``    ``u_pad_test_mode``     input    -     1,423.00 105.00
+10  south 10    ``scan_en``      ``u_pad_scan_en``       input    -     1,550.00 105.00
+11  south 11    ``scan_out[0]``  ``u_pad_scan_out_0``    output   4 mA  1,677.00 105.00
+12  south 12    ``VSS``          ``u_pad_vss_south_1``   core VSS -     1,804.00 105.00
+13  south 13    ``scan_out[1]``  ``u_pad_scan_out_1``    output   4 mA  1,931.00 105.00
+14  south 14    ``scan_out[2]``  ``u_pad_scan_out_2``    output   4 mA  2,058.00 105.00
+15  east  1     ``wf_clk``       ``u_pad_wf_clk``        output   16 mA 2,363.00 407.00
+16  east  2     ``wf_frame``     ``u_pad_wf_frame``      output   16 mA 2,363.00 534.00
+17  east  3     ``wf_data[7]``   ``u_pad_wf_data_7``     output   16 mA 2,363.00 661.00
+18  east  4     ``VDD``          ``u_pad_vdd_east_0``    core VDD -     2,363.00 788.00
+19  east  5     ``wf_data[6]``   ``u_pad_wf_data_6``     output   16 mA 2,363.00 915.00
+20  east  6     ``wf_data[5]``   ``u_pad_wf_data_5``     output   16 mA 2,363.00 1,042.00
+21  east  7     ``IOVDD``        ``u_pad_iovdd_east_0``  I/O VDD  -     2,363.00 1,169.00
+22  east  8     ``wf_data[4]``   ``u_pad_wf_data_4``     output   16 mA 2,363.00 1,296.00
+23  east  9     ``wf_data[3]``   ``u_pad_wf_data_3``     output   16 mA 2,363.00 1,423.00
+24  east  10    ``IOVSS``        ``u_pad_iovss_east_0``  I/O VSS  -     2,363.00 1,550.00
+25  east  11    ``wf_data[2]``   ``u_pad_wf_data_2``     output   16 mA 2,363.00 1,677.00
+26  east  12    ``VSS``          ``u_pad_vss_east_0``    core VSS -     2,363.00 1,804.00
+27  east  13    ``wf_data[1]``   ``u_pad_wf_data_1``     output   16 mA 2,363.00 1,931.00
+28  east  14    ``wf_data[0]``   ``u_pad_wf_data_0``     output   16 mA 2,363.00 2,058.00
+29  north 1     ``IOVDD``        ``u_pad_iovdd_north_2`` I/O VDD  -     2,058.00 2,363.00
+30  north 2     ``VSS``          ``u_pad_vss_north_1``   core VSS -     1,931.00 2,363.00
+31  north 3     ``IOVSS``        ``u_pad_iovss_north_1`` I/O VSS  -     1,804.00 2,363.00
+32  north 4     ``host_irq``     ``u_pad_host_irq``      output   4 mA  1,677.00 2,363.00
+33  north 5     ``VDD``          ``u_pad_vdd_north_1``   core VDD -     1,550.00 2,363.00
+34  north 6     ``IOVDD``        ``u_pad_iovdd_north_1`` I/O VDD  -     1,423.00 2,363.00
+35  north 7     ``spi_miso``     ``u_pad_spi_miso``      output   16 mA 1,296.00 2,363.00
+36  north 8     ``spi_mosi``     ``u_pad_spi_mosi``      input    -     1,169.00 2,363.00
+37  north 9     ``VSS``          ``u_pad_vss_north_0``   core VSS -     1,042.00 2,363.00
+38  north 10    ``spi_cs_n``     ``u_pad_spi_cs_n``      input    -     915.00   2,363.00
+39  north 11    ``spi_sck``      ``u_pad_spi_sck``       input    -     788.00   2,363.00
+40  north 12    ``IOVSS``        ``u_pad_iovss_north_0`` I/O VSS  -     661.00   2,363.00
+41  north 13    ``VDD``          ``u_pad_vdd_north_0``   core VDD -     534.00   2,363.00
+42  north 14    ``IOVDD``        ``u_pad_iovdd_north_0`` I/O VDD  -     407.00   2,363.00
+43  west  1     ``VDD``          ``u_pad_vdd_west_1``    core VDD -     105.00   2,058.00
+44  west  2     ``smp_ref_q[0]`` ``u_pad_smp_ref_q_0``   input    -     105.00   1,931.00
+45  west  3     ``smp_ref_q[1]`` ``u_pad_smp_ref_q_1``   input    -     105.00   1,804.00
+46  west  4     ``IOVSS``        ``u_pad_iovss_west_0``  I/O VSS  -     105.00   1,677.00
+47  west  5     ``smp_ref_i[0]`` ``u_pad_smp_ref_i_0``   input    -     105.00   1,550.00
+48  west  6     ``smp_ref_i[1]`` ``u_pad_smp_ref_i_1``   input    -     105.00   1,423.00
+49  west  7     ``VSS``          ``u_pad_vss_west_0``    core VSS -     105.00   1,296.00
+50  west  8     ``smp_clk``      ``u_pad_smp_clk``       input    -     105.00   1,169.00
+51  west  9     ``smp_dir_q[0]`` ``u_pad_smp_dir_q_0``   input    -     105.00   1,042.00
+52  west  10    ``smp_dir_q[1]`` ``u_pad_smp_dir_q_1``   input    -     105.00   915.00
+53  west  11    ``IOVDD``        ``u_pad_iovdd_west_0``  I/O VDD  -     105.00   788.00
+54  west  12    ``smp_dir_i[0]`` ``u_pad_smp_dir_i_0``   input    -     105.00   661.00
+55  west  13    ``smp_dir_i[1]`` ``u_pad_smp_dir_i_1``   input    -     105.00   534.00
+56  west  14    ``VDD``          ``u_pad_vdd_west_0``    core VDD -     105.00   407.00
+=== ===== ===== ================ ======================= ======== ===== ======== ========
+
+.. pad-map end
+
+Test access
+-----------
+
+Scan
+~~~~
+
+Every flop is a scan flop (``sg13g2_sdfrbp``) in one of three chains from
+``scan_in[k]`` to ``scan_out[k]``. ``scan_out`` is held low outside test mode
+by a gate on ``test_mode``.
+
+===== ===== ======== ============= ================================================
+Chain Flops Lock-ups Shift cycles  Content from ``scan_in``
+===== ===== ======== ============= ================================================
+0     2,758 2        2,757         SPI flops, lock-up, sample-domain flops, lock-up,
+                                   core flops
+1     2,758 0        2,758         core flops
+2     2,758 1        2,758         core flops, lock-up, the frame port's registers
+===== ===== ======== ============= ================================================
+
+Shift cycles are the ``core_clk`` cycles from driving a bit on ``scan_in`` to
+strobing it on ``scan_out``. Chain 0 is one cycle shorter because its first
+flop (the SPI output bit) takes the falling edge. The lock-up latches
+(``sg13g2_dllrq_1``) sit where a chain passes from one clock tree to the next
+and are open while the earlier tree's clock is low, so they add no cycle.
+Counts and shift cycles are those of route-1 and of the netlist flush of
+``make gate``.
+
+The tester runs scan as follows:
+
+1. Set ``test_mode`` = 1 and keep it there for the whole test. The sample and
+   SPI domains and the frame port's registers then run from ``core_clk``, the
+   reset synchronizers are bypassed and every clock gate opens while
+   ``scan_en`` is 1. ``smp_clk`` and ``spi_sck`` are not used and can be held
+   low. ``spi_cs_n`` may sit at either level, since it resets no flop in test
+   mode.
+2. Pulse ``rst_n`` low for at least 40 ns if a known state is wanted, then
+   hold it high and steady through shift and capture. In test mode it acts
+   directly on every flop.
+3. Shift with ``scan_en`` = 1 and ``core_clk`` at up to 25 MHz (40 ns).
+   Inputs are driven 2 to 5 ns after the rising edge of ``core_clk`` at its
+   pin and outputs strobed at the latest 10 ns before the next rising edge.
+4. Capture with ``scan_en`` = 0 for one or more cycles at the same period.
+   The capture paths between the domains that test mode merges are timed at
+   40 ns as well.
+
+``make views`` writes the chain order as ``scan_chains.txt`` with the other
+views. It follows each chain in the routed database back from its
+``scan_out`` gate to its ``scan_in`` pad, through any buffer that repair
+placed on the scan path, and lists every flop and lock-up latch by its place,
+counted from ``scan_in``. The flow's own chain report gives only the counts
+and the first and last flop of each chain, and the views target stops if the
+traced chains disagree with it. No ATPG patterns or fault coverage figure
+exist yet, and the chains are only flushed.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST engine runs March C- on all seven SRAMs at once, through the macros'
+own BIST ports, with one operation a core cycle. Every memory sees the same
+addresses and data, all zeros or all ones across the word. Each element runs
+over all 512 addresses:
+
+======= ========= ============= ==============================================
+Element Addresses Operations    Effect
+======= ========= ============= ==============================================
+1       up        w0            clears every word
+2       up        r0, w1        checks 0, then sets the word
+3       up        r1, w0        checks 1, then clears the word
+4       down      r0, w1        checks 0, then sets the word
+5       down      r1, w0        checks 1, then clears the word
+6       up        r0            checks 0 once more
+======= ========= ============= ==============================================
+
+Each read is compared two cycles later, when the read register beside the
+macro holds it, so the test covers that register too. A mismatch sets the
+memory's bit in ``STATUS.BIST_FAIL_MAP``. Because the backgrounds are solid,
+faults that couple two bits of the same word are not targeted.
+
+A run keeps ``STATUS.BIST_BUSY`` high for 5,139 core cycles, or 42.8 us at
+120 MHz: 16 cycles in which the datapath, already in soft reset, lets go of
+the memories, 5,120 cycles of March C- (512 + 4 x 1,024 + 512) and three
+cycles to close. The SPI write that starts it and its crossing into the core
+add a few cycles.
+
+The macros allow no access in the cycle before or after a change of
+``A_BIST_EN`` (design review, finding R6). The chip keeps that rule by
+itself: ``BIST_START`` sets ``CTRL.SOFT_RESET``, which drops every functional
+``A_MEN``, and the engine holds ``A_BIST_MEN`` low for one cycle on each side
+of each ``A_BIST_EN`` edge. ``SOFT_RESET`` cannot be cleared while BIST runs,
+and ``A_BIST_EN`` has fallen by the time ``BIST_DONE`` is set, so the host
+only has to wait for ``BIST_DONE`` before it clears ``SOFT_RESET``. The host
+may start BIST in mid-traffic. The rule is held by assertions in the SRAM
+wrappers in RTL simulation, and on the netlist by a monitor at the pins of
+every macro in the bench below.
+
+The procedure below is exactly what the netlist simulation of ``make gate``
+does (``tb/gate/bist_tb.sv``, run by ``make bist-netlist``), with
+``spi_sck`` at 15 MHz and 100 ns of ``spi_cs_n`` high between frames. Steps 3
+and 4 only set the datapath running, so that BIST starts against live memory
+traffic, and a tester can leave them out. Bytes are sent MSB first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 30 40
+
+   * - Step
+     - Frame
+     - Bytes on ``spi_mosi``
+     - Expected
+   * - 1
+     - release ``rst_n``
+     - none
+     - ``spi_cs_n`` falls at least 50 ns later
+   * - 2
+     - read ``ID`` (0x00)
+     - 0x00 0x00, then 32 bits
+     - 0x45560118 (bits 31:8 are 0x455601)
+   * - 3
+     - write 0x6 to ``CTRL`` (0x01)
+     - 0x81 0x00 0x00 0x00 0x06
+     - soft reset released, tracker and frame port enabled
+   * - 4
+     - wait 3,000 core cycles
+     - none
+     - the datapath reads and writes the SRAMs
+   * - 5
+     - write 1 to ``BIST_START`` (0x05)
+     - 0x85 0x00 0x00 0x00 0x01
+     - BIST starts and ``CTRL.SOFT_RESET`` is set
+   * - 6
+     - read ``STATUS`` (0x02), repeated
+     - 0x02 0x00, then 32 bits
+     - ``BIST_BUSY`` (bit 18) is seen at 1 at least once, then reads 0 with
+       ``BIST_DONE`` (bit 6) at 1
+   * - 7
+     - judge the last ``STATUS`` read
+     - none
+     - ``BIST_FAIL`` (bit 19) is 0 and ``BIST_FAIL_MAP`` (bits 26:20) is 0
+   * - 8
+     - write 0x40 to ``STATUS`` (0x02)
+     - 0x82 0x00 0x00 0x00 0x40
+     - ``BIST_DONE`` is cleared
+   * - 9
+     - write 0 to ``CTRL`` (0x01)
+     - 0x81 0x00 0x00 0x00 0x00
+     - ``SOFT_RESET`` is cleared
+   * - 10
+     - read ``STATUS`` (0x02)
+     - 0x02 0x00, then 32 bits
+     - ``BIST_DONE`` reads 0
+   * - 11
+     - read ``CTRL`` (0x01)
+     - 0x01 0x00, then 32 bits
+     - ``SOFT_RESET`` (bit 0) reads 0
+   * - 12
+     - none
+     - none
+     - at each of the seven macros, ``A_BIST_EN`` rose and fell once, and no
+       functional or BIST access came in the cycle before or after either
+       edge
+
+The bench gives up after 40,000 core cycles without ``BIST_DONE``. On the
+netlist of route-1 the poll of step 6 saw the result 5,599 core cycles after
+the start frame, because one read frame takes about 400 core cycles at
+15 MHz, and the monitor saw 258 functional accesses before BIST, 14 edges of
+``A_BIST_EN`` and no violation. Step 9 also clears ``TRK_ENABLE`` and
+``WF_ENABLE``. On a board the host should write the value it wants for them
+instead.
+
+In the bench, ``STATUS`` reads 0x00000040 on a pass. A failure sets
+``BIST_FAIL`` and the memory's bit, so a single failing SRAM gives:
+
+================== ========================================== ================ ===============
+Memory             Macro                                      ``STATUS`` bit   ``STATUS`` reads
+================== ========================================== ================ ===============
+delay line         ``u_dly_ram`` (512x32)                     20               0x00180040
+sub-sum bank 0     ``u_sub_ram0`` (512x64)                    21               0x00280040
+sub-sum bank 1     ``u_sub_ram1`` (512x64)                    22               0x00480040
+map bank 0         ``u_map_ram0`` (512x32)                    23               0x00880040
+map bank 1         ``u_map_ram1`` (512x32)                    24               0x01080040
+map bank 2         ``u_map_ram2`` (512x32)                    25               0x02080040
+map bank 3         ``u_map_ram3`` (512x32)                    26               0x04080040
+================== ========================================== ================ ===============
+
+Several failing memories set several bits. Other sticky flags (bits 8:0) and
+live bits may also be set on a board, so a host should judge bits 6, 18, 19
+and 26:20 only. ``BIST_FAIL_MAP`` holds until the next ``BIST_START``. The
+map bank 2 row was seen on the netlist of route-1, where ``make gate-faults``
+holds one output bit of that macro at 0.
+
+Antenna check at the pads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off antenna check of signoff-1 ran on the routed database and found
+no net or pin violation. It judges every net against the gate areas that the
+LEF files give, which covers the inputs of the standard cells and the SRAMs.
+The pad cells' LEF and the bond pad's LEF carry no antenna figures at all, so
+the check did not judge the inputs of ``bondpad_70x70``,
+``sg13g2_IOPadOut4mA`` and ``sg13g2_IOPadOut16mA``: the nets from the core to
+the 15 output pads and the nets between each pad and its bond pad. The
+inputs of the 19 input pads drive standard cells and were checked, without
+credit for the pad's own diffusion.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the layout in ``build/flow`` into
+``build/views`` (``VIEWS_DIR``) without running the flow, and lists every
+file with its size in ``MANIFEST.txt``.
+
+==================================== =====================================================================
+File                                 Content
+==================================== =====================================================================
+``gds/evaporite.gds``                final GDS with seal ring and fill, and the manifest says whether the
+                                     sign-off report names it
+``lef/evaporite.lef``                abstract: die size, pins and obstructions
+``lib/evaporite_CORNER.lib``         timing model of the ``func`` mode at the slow, typical and fast
+                                     corners, each from its own session with that corner's libraries
+``verilog/evaporite.v``              routed netlist without filler, decap, diodes, bond pads, pad fillers
+                                     and corners
+``verilog/evaporite_physical.v``     routed netlist with every cell and the supply connections
+``spef/CORNER.spef``                 parasitics of each corner
+``sdc/func.sdc`` and others          constraints of each mode, with the shared file spliced in
+``spares.csv``                       spare cells: group, instance, cell, lower-left corner, orientation
+``scan_chains.txt``                  scan chain order
+==================================== =====================================================================
+
+The parasitics are the sign-off extraction's when the sign-off report names
+the layout's DEF, and otherwise one extraction with the flow's rules, used
+for every corner. ``MANIFEST.txt`` says which. The timing models are written
+from the functional constraints without the board's driving cell, which
+would otherwise count in every input arc. Their output pins carry the pads'
+Liberty limits of 0.66 pF (4 mA) and 2.1 pF (16 mA), below the 10 pF that
+each output is rated for. Sign-off holds the board load to the range of the
+pads' delay tables instead, and a board-level tool will flag those limits.
+In the abstract, each signal pin is the Metal5 edge of its pad's pin, where
+the flow placed it, and the supply pins are the bond pads. The bond pads of
+signals are in the pad map. The abstract carries no antenna gate areas.
+
+``spares.csv`` comes with the spare-cell rule and its figures. In route-1,
+92 groups of 1,564 cells take 2.19% of the other logic cells' area (the rule
+asks about 2%, held to 1.5% to 3%), and the farthest logic cell is 132.8 um
+from the centre of a group, against the rule's 150 um.
+
+Open items
+----------
+
+- The chip is not signed off. Run signoff-1 fails only its DRC check, on four
+  rules of fill and of power-grid slits. The layout is being run again, and
+  the figures in these notes will follow from that run.
+- The antenna rule is not checked on the inputs of the output pads and bond
+  pads.
+- There are no ATPG patterns or fault coverage figure for the scan chains.
+- The timing models' output capacitance limits lie below the 10 pF board
+  load.
