@@ -67,7 +67,7 @@ def run_kit_script(script, arguments, kit):
 def front_end_fill(layout, top, keepout, seal_layer):
     """Activ and GatPoly fill inside the seal ring, outside every instance of the design and the keep-out."""
     dbu = layout.dbu
-    clearance = int(FRONT_END_CLEARANCE / dbu)
+    clearance = int(round(FRONT_END_CLEARANCE / dbu))
     seal = kdb.Region(top.begin_shapes_rec(seal_layer)).merged()
     inside = seal.holes().sized(-clearance)
     blocked = kdb.Region()
@@ -77,16 +77,17 @@ def front_end_fill(layout, top, keepout, seal_layer):
             continue
         blocked.insert(instance.bbox())
     blocked.size(clearance)
-    blocked.insert(kdb.Box(*[int(value / dbu) for value in keepout]))
+    blocked.insert(kdb.Box(*[int(round(value / dbu)) for value in keepout]))
     free = inside - blocked
 
     fill_cell = layout.create_cell("evaporite_fill_frontend")
-    fill_cell.shapes(layout.layer(1, FILL_DATATYPE)).insert(kdb.Box(*[int(value / dbu) for value in ACTIV_SQUARE]))
+    fill_cell.shapes(layout.layer(1, FILL_DATATYPE)).insert(kdb.Box(*[int(round(value / dbu)) for value in ACTIV_SQUARE]))
     for bar in POLY_BARS:
-        fill_cell.shapes(layout.layer(5, FILL_DATATYPE)).insert(kdb.Box(*[int(value / dbu) for value in bar]))
+        fill_cell.shapes(layout.layer(5, FILL_DATATYPE)).insert(kdb.Box(*[int(round(value / dbu)) for value in bar]))
 
-    # Cells stand on a lattice from the die's origin whose pitch is a multiple of the 5 nm drawing grid, so every
-    # fill shape stays on the grid. KLayout's fill_region placed some rows 1 nm off it.
+    # Cells stand on a lattice from the die's origin whose pitch is a multiple of the 5 nm drawing grid, and every
+    # size is rounded to the database unit, not truncated: 1.4 um truncated to 1,399 nm put each GatPoly bar's top
+    # edge off the grid.
     step_x, step_y = (int(round(value / dbu)) for value in FILL_PITCH)
     grid = int(round(DRAWING_GRID / dbu))
     if step_x % grid or step_y % grid:
@@ -99,6 +100,9 @@ def front_end_fill(layout, top, keepout, seal_layer):
     # the lattice's cells abut, so they are taken one by one and not merged
     lattice.merged_semantics = False
     kept = lattice.inside(free)
+    off_grid = kdb.Region(fill_cell.begin_shapes_rec(layout.layer(5, FILL_DATATYPE))).grid_check(grid, grid)
+    if not off_grid.is_empty():
+        sys.exit(f"merge: the front-end fill cell has GatPoly off the {DRAWING_GRID} um grid")
     for box in kept.each():
         corner = box.bbox().p1
         if corner.x % grid or corner.y % grid:
@@ -111,7 +115,7 @@ def clear_keepout(layout, top, keepout):
     """Fill that the kit's script drew into the keep-out corner comes out again, and then nothing may be left there.
 
     The project's own fill keeps out of the corner by itself."""
-    box = kdb.Box(*[int(value / layout.dbu) for value in keepout])
+    box = kdb.Box(*[int(round(value / layout.dbu)) for value in keepout])
     removed = 0
     for instance in list(top.each_overlapping_inst(box)):
         name = layout.cell(instance.cell_index).name
@@ -179,8 +183,8 @@ def metal_top_up(layout, top, keepout, seal_layer):
     seal = kdb.Region(top.begin_shapes_rec(seal_layer)).merged()
     inside = seal.holes()
     area = inside.bbox()
-    keepout_box = kdb.Box(*[int(value / dbu) for value in keepout])
-    space = int(METAL_FILL_SPACE / dbu)
+    keepout_box = kdb.Box(*[int(round(value / dbu)) for value in keepout])
+    space = int(round(METAL_FILL_SPACE / dbu))
     outside = kdb.Region(area.enlarged(space, space)) - inside
     outside.insert(keepout_box)
     added = {}
@@ -194,8 +198,8 @@ def metal_top_up(layout, top, keepout, seal_layer):
         if index is not None:
             taken += kdb.Region(top.begin_shapes_rec(index))
         blocked = taken.merged().sized(space) + outside
-        long_side, short_side = (int(value / dbu) for value in METAL_FILL_SIZE)
-        square = int(METAL_FILL_SQUARE / dbu)
+        long_side, short_side = (int(round(value / dbu)) for value in METAL_FILL_SIZE)
+        square = int(round(METAL_FILL_SQUARE / dbu))
         shapes = [(long_side, short_side), (short_side, long_side)]
         if not along_x:
             shapes.reverse()
