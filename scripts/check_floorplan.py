@@ -568,8 +568,9 @@ def close_wide_pairs(lines):
                 continue
             run_x = min(a[2], b[2]) - max(a[0], b[0])
             run_y = min(a[3], b[3]) - max(a[1], b[1])
-            space_x = max(a[0], b[0]) - min(a[2], b[2])
-            space_y = max(a[1], b[1]) - min(a[3], b[3])
+            # rounded to the database's nanometre, or a space of exactly 5 um reads as 4.999999
+            space_x = round(max(a[0], b[0]) - min(a[2], b[2]), 3)
+            space_y = round(max(a[1], b[1]) - min(a[3], b[3]), 3)
             if (run_x > TM2_RUN and 0 < space_y < TM2_SPACE) or (run_y > TM2_RUN and 0 < space_x < TM2_SPACE):
                 pairs.append((a, b))
     return pairs
