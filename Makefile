@@ -157,10 +157,12 @@ check-final-fault: $(S)/final/evaporite.gds
 
 # sign-off: the whole sign-off command on the routed layout, then the project's own checks of it. Every part
 # runs, and the target fails if any part failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/evaporite
+SIGNOFF_FLAGS ?=
 signoff: $(S)/final/evaporite.gds
 	failed=""; \
-	signoff run signoff/evaporite.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) || failed="$$failed sign-off"; \
+	signoff run signoff/evaporite.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) check-final || failed="$$failed check-final"; \
 	$(MAKE) check-final-fault || failed="$$failed check-final-fault"; \
 	$(MAKE) gate GATE_NETLIST=$(S)/route/route.v || failed="$$failed gate"; \

@@ -337,22 +337,50 @@ throughput                2 cycles a pair        one pair every 2 core cycles
 Floorplan
 ---------
 
-The core is square. Its side ``S`` follows from 52% utilization: standard cells
-other than filler and decap, plus the seven macros, over the core area. The
-macros take 5 x 416.6 x 191.3 + 2 x 784.5 x 191.3 = 0.699 mm2. The first
-synthesis at 24 lanes gives 40,203 standard cells of 0.874 mm2 once every
-register is a scan flop (run syn-2 in the runs table), so
-``S`` = sqrt(1.573 / 0.52) mm, rounded up to the row and site grid, is
-1,742.6 um, and the core corner keeps ``S``/5 = 351.5 um clear. The pad ring,
-with 180 um pads, 70 um bond pads, the core ring and the seal ring, adds 363 um
-on each side, for a die of 2,468.3 um.
+The core is square. Its side ``S`` follows from 52% utilization at the end of
+the flow: standard cells other than filler and decap, plus the seven macros,
+over the core area. The macros take 5 x 416.6 x 191.3 + 2 x 784.5 x 191.3 =
+0.699 mm2. Synthesis is a poor guide to the cell area, because the clock trees,
+the setup and hold repair, the spare cells and the diodes come after it: the
+first routed layout (run route-1) held 0.959 mm2 of such cells, 1.10 times the
+0.874 mm2 of the synthesized netlist with every register a scan flop (run
+syn-2). The flow settings carry that routed area, so
 
-Logic follows the data from west to east. The sample FIFO and the tracker sit
-on the west side next to the sample pads, the model and rotator centre-west,
-the SPI and register file north-centre below the SPI pads, and the lane array
-in the centre as a snake whose lane 0 starts by the delay line and whose last
-lane ends above the sub-sum banks. The transform sits in the south-east between
-the sub-sum banks and the map column, and the frame port by the east pads.
+- ``S`` = sqrt((0.959 + 0.699) / 0.52) mm = 1,785.8 um, rounded up to 473 rows
+  of 3.78 um, is 1,787.9 um (1,787.5 um across, on the 0.48 um site grid);
+- the pad ring, with 180 um pads, 70 um bond pads, the core ring and the seal
+  ring, adds 362.9 um on each side (rounded up to the 30.24 um grid of rows and
+  sites), for a die of 2,513.7 um, or 6.32 mm2;
+- the reserved corner is ``S``/5 = 357.6 um, rounded up to the row grid:
+  359.1 um;
+- the channel between the two sub-sum banks is ``S`` - 2 x 784.5 = 218.6 um, and
+  the map column, with its 110 um pair channel, tops out 1,256.7 um above the
+  core's south edge, 171 um below the reserved corner.
+
+The end-of-flow check holds utilization to 52% +/- 1 point. A change of the
+logic that moves the routed cell area by more than about 2% moves the
+utilization out of that band, and the routed area in the flow settings is
+then taken from the new routed layout.
+
+The placer sets no region, guide or cluster: it places by connectivity and
+timing alone. The placement picture coloured by unit (``make unit-picture``,
+record closure-floorplan) shows where that puts the logic:
+
+- the lanes form a chain down the west half, lane 0 about 300 um from
+  ``u_dly_ram``'s pins and lane 23 above ``u_sub_ram0``, each lane spread over
+  about 150 to 200 um and overlapping its neighbours;
+- the tracker, FIFO, slot control and feed sit in the centre, the model and
+  NCOs, the SPI and the register file north-centre below the SPI pads;
+- the transform and averaging lie south-east between the sub-sum banks and the
+  map column, the map-bank logic along that column, and the frame port's
+  output registers by the east pads.
+
+The FIFO and the tracker are not beside the sample pads: the sample buses are
+16 wires, and the placer keeps the FIFO's read side by the tracker and the
+lanes instead. Guides that pinned the FIFO to the west edge, or lanes 0 to 2
+beside the delay line, made the placed wire length 5 to 7% longer and left
+setup slack unchanged (record closure-floorplan), so the flow sets none. The sub-sum bank logic, the drain and the BIST engine are
+spread by their nature: each serves macros that stand up to 1.4 mm apart.
 
 Macros stay unrotated, with their pins (one edge, Metal2) facing the logic:
 
@@ -377,6 +405,11 @@ Power and test
 The grid has Metal1 rails, Metal5 straps over the macros crossing their Metal4
 supply pins, and TopMetal1 and TopMetal2 straps over the core, with a core ring
 on TopMetal1 and TopMetal2 fed only from the six VDD and six VSS core pads.
+Each pad feeds the ring through fingers of at most 20 um with 5 um between
+them, because TopMetal1 and TopMetal2 wider than 30 um would need slits (the
+kit's rules Slt.c), and a VDD feed on TopMetal2 starts on the pad's own
+TopMetal2 pin, which is the only part of the pad's TopMetal2 that its abstract
+leaves open.
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for
 over 50 um (the kit's rule TM2.bR). The specification allows 2% static drop per
 rail at 1.25 times the workload's power, so we hold the drop at the workload's
@@ -391,5 +424,6 @@ clock tree, and never ending on a synchronizer's first stage. Clock gates are
 Memory BIST). Spare-cell groups, about 2% of cell area, are placed after global
 placement so that every cell is within 150 um of one. Antennas are repaired at
 global route. Decap fills the free row space before detailed routing, at least
-5% of row area, leaving about 1% of sites free for diodes, and plain filler
-takes the rest.
+5% of row area, leaving about 1% of sites free for diodes; once the last diode
+is in, decap takes every gap that it fits, and plain filler only the gaps
+narrower than ``sg13g2_decap_4`` (1.92 um).
