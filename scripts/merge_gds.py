@@ -170,7 +170,30 @@ def pocket_fill(area, blocked, space):
     bottom = area.bottom // grid * grid
     tiles = shape_grid(kdb.Box(left, bottom, area.right, area.top), tile, tile, space, 0.0)
     free = kdb.Region(area) - blocked
-    return (free & tiles).sized(-(narrowest // 2)).sized(narrowest // 2)
+    pockets = (free & tiles).sized(-(narrowest // 2)).sized(narrowest // 2)
+
+    # Only rectangles are kept, each at least the minimum width across and the fill spacing from every other: an
+    # opened pocket can have steps whose necks and notches break the fill's minimum width and space, and two
+    # pockets that a neck joined before the opening can stand closer than the spacing. A pocket that is no
+    # rectangle gives its horizontal slabs; within each tile, the largest shapes are taken first.
+    step = tile + space
+    candidates = {}
+    for polygon in pockets.each():
+        pieces = [polygon.bbox()] if polygon.is_box() else \
+            [piece.bbox() for piece in polygon.decompose_trapezoids(kdb.Polygon.TD_htrapezoids)]
+        for box in pieces:
+            if box.width() >= narrowest and box.height() >= narrowest:
+                key = ((box.left - left) // step, (box.bottom - bottom) // step)
+                candidates.setdefault(key, []).append(box)
+    fill = kdb.Region()
+    for boxes in candidates.values():
+        taken = []
+        for box in sorted(boxes, key=lambda box: -box.area()):
+            if all(box.left >= other.right + space or other.left >= box.right + space
+                   or box.bottom >= other.top + space or other.bottom >= box.top + space for other in taken):
+                taken.append(box)
+                fill.insert(box)
+    return fill
 
 
 def metal_top_up(layout, top, keepout, seal_layer):
