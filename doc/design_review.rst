@@ -173,7 +173,7 @@ Results
 
 Every finding above has been run on the design as it stands. Bench runs pass
 in every run of the sign-off command's bench check; layout figures come from
-the routed layout route-1 and its whole sign-off run signoff-1 (runs table).
+the routed layout route-2 and its whole sign-off run signoff-3 (runs table).
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ the routed layout route-1 and its whole sign-off run signoff-1 (runs table).
    * - R3
      - The frame port is timed against ``wf_clk`` without an exception, and
        setup and hold pass in ``func`` and ``mbist`` at every corner.
-     - signoff-1
+     - signoff-3
    * - R4
      - ``spi_reset`` releases ``rst_n`` in each bit of a frame and passes.
      - bench
@@ -203,7 +203,7 @@ the routed layout route-1 and its whole sign-off run signoff-1 (runs table).
      - bench
    * - R6
      - ``bist`` starts BIST in mid-traffic with the wrapper assertions live
-       and passes. On the placed and the routed netlist (route-1), BIST is
+       and passes. On the placed and the routed netlists (route-1, route-2), BIST is
        started after 3,000 cycles of traffic (258 functional accesses at the
        macros), and a monitor bound into the kit's SRAM models checks the
        rule at each macro's pins: all 7 macros see both edges of
@@ -216,9 +216,10 @@ the routed layout route-1 and its whole sign-off run signoff-1 (runs table).
      - bench, ``make gate``
    * - R7
      - Global route leaves one track of overflow on one Metal2 edge in the
-       map banks' channel, with free tracks beside it, and detailed routing
-       ends with no routing violation.
-     - route-1
+       map banks' channel, with free tracks beside it (tightest area 91%
+       of what detailed routing can fill), and detailed routing ends with no
+       routing violation.
+     - route-2
    * - R8
      - Every SRAM read path meets setup with 0.65 to 0.81 ns at the slow
        corner after placement.
@@ -229,14 +230,15 @@ the routed layout route-1 and its whole sign-off run signoff-1 (runs table).
        failed ``model_sweep``, ``fullscale`` and ``regs``.
      - bench
    * - R10
-     - Diodes at global route and after routing leave no antenna violation,
-       with decap in 50% of the row area and about 3% of the sites left
-       free.
-     - route-1
+     - Diodes at global route and in three rounds after routing leave no
+       antenna violation (52, 1 and 1 before each round); decap then takes
+       every gap it fits, 55.5% of the row sites, and filler 2.59%.
+     - route-2
    * - R11
      - 40,266 cells at 24 lanes, 9,000 above the plan's figure and well
-       under the ceiling.
-     - syn-2
+       under the ceiling; the count by unit puts the excess in the plan's
+       estimates, not in dead logic.
+     - syn-2, units-1
    * - S2
      - ``regs`` raises ``spi_cs_n`` half an ``spi_sck`` period after the last
        edge of a write, and at several later points, and checks the written
@@ -252,7 +254,7 @@ the routed layout route-1 and its whole sign-off run signoff-1 (runs table).
    * - S4
      - The shift mode leaves ``scan_en`` free, and setup and hold pass at the
        slow, typical and fast corners.
-     - signoff-1
+     - signoff-3
    * - S6
      - Every chain shifts a pattern through in exactly its length on the
        routed netlist, with ``spi_cs_n`` high and low. A netlist copy with an

@@ -15,10 +15,21 @@ syn-2      synthesis      39bec2d   -        -       -       -          -       
 place-1    placed timing  a678741   +0.415   0.000   -0.541  -          -       906,948      place-1
 route-1    routed (flow)  e6879e9   +0.614   0.000   +0.232  1          6       959,498      route-1
 signoff-1  sign-off       e6879e9   +0.656   0.000   +0.088  1          31,054  959,498      signoff-1
+mut-1      mutants        5df2268   -        -       -       -          -       -            closure-tests
+units-1    unit count     ba2a7d4   -        -       -       -          -       733,210      closure-tests
+mut-2      mutants        ba2a7d4   -        -       -       -          -       -            closure-tests
+route-2    routed (flow)  4c6067a   +0.643   0.000   +0.236  1          0       958,368      route-2
+signoff-2  slack only     4c6067a   +0.702   0.000   +0.082  -          -       -            signoff-3
+signoff-3  sign-off       45002d7   +0.702   0.000   +0.082  1          573     958,368      signoff-3
 ========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
 ``evaporite_core``. Synthesis area counts pads and SRAMs; placed area counts
-standard cells only. Overflow is the global route's, in tracks. DRC is the
-router's markers for route-1 and the kit's rule-deck markers for signoff-1.
-Run sign-  1's hold is at the fast corner.
+standard cells only, and units-1's area is that of its report-only synthesis.
+Overflow is the global route's, in tracks. DRC is the router's markers for
+the routed runs and the kit's rule-deck markers for the sign-off runs. Hold of
+the sign-off runs is at the fast corner, and of the flow's runs at the slow
+corner after repair. signoff-2 ran only the slack and electrical checks.
+Records of the closure of each class that signoff-1 failed are
+closure-outline, closure-slits, closure-feeds, closure-fill, closure-floorplan
+and closure-tests.

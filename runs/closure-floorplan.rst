@@ -79,29 +79,31 @@ Clock tree by sink group
 ------------------------
 
 ``make clock-report`` reports latency and skew by sink group at one corner a
-session, with the sign-off parasitics. On route-1 (signoff-1's parasitics),
-nominal latencies in ns:
+session, with the sign-off parasitics. Nominal latencies in ns, on route-1
+(signoff-1's parasitics) and on route-2 (signoff-3's):
 
-============================= ===================== =====================
-Group                         Slow min / mean / max Fast min / mean / max
-============================= ===================== =====================
-SRAM clock pins (7)           1.756 / 1.866 / 1.932 0.750 / 0.792 / 0.818
-flops on core_clk (1,611)     1.799 / 1.872 / 1.957 0.772 / 0.803 / 0.845
-flops behind clock gates      1.774 / 1.887 / 2.006 0.768 / 0.811 / 0.854
+============================= ===================== ===================== =====================
+Group                         route-1, slow         route-2, slow         route-2, fast
+                              min / mean / max      min / mean / max      min / mean / max
+============================= ===================== ===================== =====================
+SRAM clock pins (7)           1.756 / 1.866 / 1.932 1.722 / 1.753 / 1.788 0.725 / 0.734 / 0.750
+flops on core_clk (1,611)     1.799 / 1.872 / 1.957 1.741 / 1.788 / 1.845 0.726 / 0.756 / 0.805
+flops behind clock gates      1.774 / 1.887 / 2.006 1.669 / 1.801 / 1.887 0.699 / 0.767 / 0.806
 (6,473)
-clock gates (53)              0.900 / 1.258 / 1.669 0.394 / 0.551 / 0.717
-flops on smp_clk (22)         1.453 to 1.567        0.592 to 0.640
-flops on spi_sck (95)         1.515 / 1.551 / 2.025 0.608 / 0.622 / 0.829
-flops on wf_launch (9)        2.986 / 2.997 / 3.005 1.203 / 1.208 / 1.212
-============================= ===================== =====================
+clock gates (53)              0.900 / 1.258 / 1.669 0.962 / 1.182 / 1.580 0.414 / 0.515 / 0.669
+flops on smp_clk (86)         1.453 to 1.602        1.404 to 1.504        0.584 to 0.616
+flops on spi_sck (95)         1.515 / 1.551 / 2.025 1.262 / 1.374 / 1.907 0.524 / 0.568 / 0.792
+flops on wf_launch (9)        2.986 / 2.997 / 3.005 3.002 / 3.014 / 3.023 1.220 / 1.225 / 1.229
+============================= ===================== ===================== =====================
 
-The 0.643 ns of skew in the flow's report is not skew between registers that
-talk to each other: all flops on ``core_clk`` span 0.232 ns at the slow
-corner, and the rest is the clock gates, which sit 0.67 to 1.0 ns ahead of
-their leaves by construction (their enable setup keeps 2.49 ns), and the
-frame port's launch domain, 1.05 to 1.13 ns later than the core flops that
-feed it, with 0.38 ns of hold at the slow corner and 8.59 ns of setup. The
-late ``spi_sck`` flop is ``miso_bit``, on the falling edge.
+The 0.643 ns of skew in the flow's report (0.739 ns in signoff-3's) is not
+skew between registers that talk to each other: all flops on ``core_clk`` span
+0.232 ns at the slow corner on route-1 and 0.218 ns on route-2, and the rest
+is the clock gates, which sit 0.67 to 1.0 ns ahead of their leaves by
+construction (their enable setup keeps 2.49 ns), and the frame port's launch
+domain, 1.05 to 1.13 ns later than the core flops that feed it, with 0.38 ns
+of hold at the slow corner and 8.59 ns of setup. The late ``spi_sck`` flop is
+``miso_bit``, on the falling edge.
 
 The SRAMs carry both the tightest setup (read paths into their output
 registers, +0.63 to +0.85 ns slow) and the tightest hold (their inputs, +0.08
