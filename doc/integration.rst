@@ -10,7 +10,8 @@ registers and frame formats are defined in the Evaporite-GRC interface
 document, and these notes repeat only what the board and the tester need.
 Every figure names the run that produced it (runs table). Layout figures come
 from the routed layout route-2 and power, drop and timing from its sign-off
-run signoff-3. The chip is not yet signed off (see `Open items`_).
+run signoff-3, repeated by release 1.0's whole run signoff-4, which signed
+the chip off (SIGNOFF PASS).
 
 Clocks
 ------
@@ -492,9 +493,9 @@ from the centre of a group, against the rule's 150 um.
 Open items
 ----------
 
-- The chip is not signed off. Run signoff-3 fails only its DRC check, on two
-  rules of the Metal2 pocket fill, which the fill now meets on its own check;
-  release 1.0 is made from the next whole run (README).
+- Release 1.0 (commit ``722c6eb``) is signed off: its whole run, signoff-4,
+  gave SIGNOFF PASS with nothing pending. The items below are limits of what
+  was checked, not failures.
 - The antenna rule is not checked on the inputs of the output pads and bond
   pads.
 - There are no ATPG patterns or fault coverage figure for the scan chains.

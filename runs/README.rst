@@ -21,6 +21,8 @@ mut-2      mutants        ba2a7d4   -        -       -       -          -       
 route-2    routed (flow)  4c6067a   +0.643   0.000   +0.236  1          0       958,368      route-2
 signoff-2  slack only     4c6067a   +0.702   0.000   +0.082  -          -       -            signoff-3
 signoff-3  sign-off       45002d7   +0.702   0.000   +0.082  1          573     958,368      signoff-3
+signoff-4  sign-off       722c6eb   +0.702   0.000   +0.082  1          0       958,368      release-1.0
+release    release bars   722c6eb   +0.702   0.000   +0.082  1          0       958,368      release-1.0
 ========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
@@ -30,6 +32,8 @@ Overflow is the global route's, in tracks. DRC is the router's markers for
 the routed runs and the kit's rule-deck markers for the sign-off runs. Hold of
 the sign-off runs is at the fast corner, and of the flow's runs at the slow
 corner after repair. signoff-2 ran only the slack and electrical checks.
+signoff-4 is release 1.0's whole run from a clean checkout, and ``release``
+the ``--release`` run on the same build.
 Records of the closure of each class that signoff-1 failed are
 closure-outline, closure-slits, closure-feeds, closure-fill, closure-floorplan
 and closure-tests.

@@ -43,19 +43,20 @@ The pocket fill now keeps only rectangles, each at least 1 um across and
 0.44 um from every other within its tile (tiles are 0.44 um apart): a pocket
 that is no rectangle gives its horizontal slabs, largest first.
 
-================================== ========== =========== ===============
-Figure                             signoff-1  signoff-3   rectangles
+================================== ========== =========== =============== ==========
+Figure                             signoff-1  signoff-3   rectangles      signoff-4
                                                           (route-2 fill)
-================================== ========== =========== ===============
-gatpoly_filler_Offgrid             31,038     0           0
-M2Fil.h windows under 25%          4          0           -
-lowest Metal2 window, own scan     -          -           26.5%
-M2Fil.a1 (fill under 1 um)         0          378         0
-M2Fil.b (fill under 0.42 um apart) 0          195         0
-pocket shapes                      -          30,379      30,155
-================================== ========== =========== ===============
+================================== ========== =========== =============== ==========
+gatpoly_filler_Offgrid             31,038     0           0               0
+M2Fil.h windows under 25%          4          0           -               0
+lowest Metal2 window, own scan     -          -           26.5%           -
+M2Fil.a1 (fill under 1 um)         0          378         0               0
+M2Fil.b (fill under 0.42 um apart) 0          195         0               0
+pocket shapes                      -          30,379      30,155          30,155
+================================== ========== =========== =============== ==========
 
-The last column comes from the merge's Metal2 step run alone on route-2's
-layout, with KLayout's width and space checks of the fill shapes and a scan
-of 800 um windows at a 400 um step; it is a figure for the next run, not a
-sign-off result. The whole run on that GDS decides the two rules.
+The column "rectangles" comes from the merge's Metal2 step run alone on
+route-2's layout, with KLayout's width and space checks of the fill shapes and
+a scan of 800 um windows at a 400 um step; it is a figure for the next run,
+not a sign-off result. signoff-4, release 1.0's whole run, then passed every
+DRC rule with this fill.

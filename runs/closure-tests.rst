@@ -1,5 +1,5 @@
 closure-tests: cells by unit, surviving mutants, quiet cycles on the netlist
-===========================================================================
+============================================================================
 
 Cells by unit (run units-1)
 ---------------------------

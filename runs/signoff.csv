@@ -1,16 +1,16 @@
 name,figure,value
 evaporite,bench_cycles_per_sample_pair,2
 evaporite,bench_subsums_per_map,16
-evaporite,cell_area_um2,959498
-evaporite,core_area_um2,3.03627e+06
-evaporite,die_area_um2,6.0927e+06
-evaporite,excepted_endpoints,19406
+evaporite,cell_area_um2,958368
+evaporite,core_area_um2,3.19598e+06
+evaporite,die_area_um2,6.31869e+06
+evaporite,excepted_endpoints,19404
 evaporite,exceptions,23
-evaporite,hold_slack_ns,0.08835
+evaporite,hold_slack_ns,0.082275
 evaporite,max_delays_ns,170
 evaporite,period_ns,8.333
-evaporite,power_mw,47.2999
-evaporite,setup_slack_ns,0.656232
+evaporite,power_mw,47.2093
+evaporite,setup_slack_ns,0.702083
 evaporite,synth_cells,40237
-evaporite,timed_endpoints,85226
-evaporite,wire_length_um,2.59467e+06
+evaporite,timed_endpoints,85225
+evaporite,wire_length_um,2.58347e+06
