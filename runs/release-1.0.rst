@@ -15,7 +15,8 @@ Run                                  Verdict                                    
 ``make signoff`` (signoff-4)         SIGNOFF PASS evaporite: 29 passed; not           83 min
                                      applicable: lock, frozen, rebuilt, levels,
                                      record; then ``make signoff: all passed``
-``signoff run ... --release``        not yet recorded                                 -
+``signoff run ... --release``        SIGNOFF PASS evaporite: 31 passed; not           38 min
+                                     applicable: frozen, rebuilt, levels
 ``make views``                       18 views and a manifest                          20 s
 ==================================== ================================================ ==========
 
@@ -23,12 +24,16 @@ The whole run's verdict line::
 
    SIGNOFF PASS evaporite: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
 
-The release run's verdict line is not yet recorded.
+The release run's verdict line::
+
+   SIGNOFF PASS evaporite: 31 passed; not applicable: frozen, rebuilt, levels
 
 In the whole run, ``lock`` was not applicable because that clone stood where
 the locked limits are not beside it ("there is no ../shared/lock, so nothing
 was compared"); the release run was made with them in place and passed
-``lock``, as signoff-3 had from the project's own checkout. ``record`` is not
+``lock`` (2 of 2 items), as signoff-3 had from the project's own checkout.
+The release run's ``record`` check held its figures to ``runs/signoff.csv``
+from the whole run and passed (17 of 17 items). ``record`` is not
 applicable in a run that writes the figures. The release run leaves out the
 kit's extra DRC rules, as the sign-off command does at a release over 10,000
 cells; the whole run ran them and passed (``drc`` 3 of 3 items, 49 minutes).
