@@ -14,6 +14,16 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# bond pads
+# Each port's net also holds its bond pad, a stack of 70 um plates from Metal2 to TopMetal2 that joins the pad's
+# pin by abutment. No extraction counts it as wire, so it is added to every port as wire load: every plate over
+# the substrate for setup, the Metal2 plate alone for hold.
+set bond_pad_max 0.346
+set bond_pad_min 0.101
+set signal_ports [concat [all_inputs] [all_outputs]]
+set_load -wire_load -max $bond_pad_max $signal_ports
+set_load -wire_load -min $bond_pad_min $signal_ports
+
 # clocks after the tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

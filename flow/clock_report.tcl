@@ -23,7 +23,7 @@ if {[file exists $::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "sign-off SPEF $::env(CLOCK_SPEF)"
 } else {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_routed
   set parasitics "router's extraction (no file $::env(CLOCK_SPEF))"
 }
 

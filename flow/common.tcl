@@ -25,6 +25,20 @@ proc write_stage {name} {
   write_def $folder/$name.def
 }
 
+# extraction of the routed layout for timing
+# The bond pads go first. The extraction would take each of their six pin plates for a wire of its own over the
+# substrate (1.62 pF a pad, against 0.10 to 0.35 pF by the technology's figures), and the constraints count the
+# bond pads as the ports' wire load. Nothing may write the database after this.
+proc extract_routed {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(BONDPAD_CELL)} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+
 proc stage_error {text} {
   puts "FLOW ERROR: $text"
   exit 1

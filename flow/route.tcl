@@ -159,7 +159,7 @@ write_stage route
 
 # routed timing
 # The router's patches are dropped by extraction, so the database and DEF are written first.
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_routed
 write_slack_summary $folder/summary.txt "after detailed route, extracted"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
   -digits 3 > $folder/setup_paths.txt

@@ -46,3 +46,61 @@ bist-proof:
 	rm -rf $(FORMAL_DIR)/bist_soft_reset_*
 	cd tests/formal && sby -f bist_soft_reset.sby -d $(abspath $(FORMAL_DIR))/bist_soft_reset_proof proof
 	cd tests/formal && sby -f bist_soft_reset.sby -d $(abspath $(FORMAL_DIR))/bist_soft_reset_fault test_mode_fault
+
+# Setup and hold slack of every port path at each corner and mode, and the output pads' slew into the board's
+# load, on the router's extraction with the bond pads counted as the constraints give them. A session for each
+# corner and mode, the corners side by side; fails on a negative slack.
+PORTS_DIR = $(S)/ports
+PORT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PORT_MODES = func mbist shift
+PORT_THREADS ?= 4
+PORT_TABLE = $(PYTHON) scripts/port_timing.py --corners $(PORT_CORNERS) --modes $(PORT_MODES) \
+  --slew-corner slow_1p08V_125C
+
+.PHONY: port-timing port-timing-fault
+port-timing: $(S)/route/route.odb
+	rm -rf $(PORTS_DIR) && mkdir -p $(PORTS_DIR)
+	$(MAKE) --no-print-directory -j 3 $(foreach corner,$(PORT_CORNERS),port-corner-$(corner)) FLOW_THREADS=$(PORT_THREADS)
+	$(PORT_TABLE) $(PORTS_DIR) --out $(PORTS_DIR)/ports.txt
+
+port-corner-%:
+	for mode in $(PORT_MODES); do \
+	  PORT_CORNER=$* PORT_MODE=$$mode PORT_SDC=constraints/$$mode.sdc CORNER_LIB_FILES="$(VIEW_LIBS_$*)" \
+	    PORT_REPORT=$(PORTS_DIR)/$*_$$mode.txt $(PNR_RUN) -log $(PORTS_DIR)/$*_$$mode.log flow/port_timing.tcl \
+	    > /dev/null || { tail -5 $(PORTS_DIR)/$*_$$mode.log; exit 1; }; \
+	  if grep -E "$(PNR_FATAL)" $(PORTS_DIR)/$*_$$mode.log; then echo "port timing $* $$mode: stopped"; exit 1; fi; \
+	done
+
+# the same table on reports with one slack made negative
+port-timing-fault:
+	rm -rf $(PORTS_DIR)/fault && mkdir -p $(PORTS_DIR)/fault
+	cp $(PORTS_DIR)/*_*.txt $(PORTS_DIR)/fault/
+	sed -i -E 's/^(port spi_miso +output +setup +)[0-9.]+/\1-0.010/' $(PORTS_DIR)/fault/slow_1p08V_125C_func.txt
+	if $(PORT_TABLE) $(PORTS_DIR)/fault --out $(PORTS_DIR)/fault/ports.txt > $(PORTS_DIR)/fault/ports.log; then \
+	  echo "port_timing passed a negative slack"; exit 1; fi
+	grep "^PORT TIMING FAIL: spi_miso setup -0.010" $(PORTS_DIR)/fault/ports.log
+	echo "port_timing failed it, as it should"
+
+# bond pad capacitance from the technology's area and fringe figures, held to the constraints, and the same
+# check on a copy of the constraints with a wrong figure
+BOND_PAD_CHECK = $(PYTHON) scripts/bond_pad_cap.py --tech-lef $(TECH_LEF) --bond-pad-lef $(PLATFORM)/lef/$(BONDPAD_CELL).lef \
+  --macro $(BONDPAD_CELL)
+.PHONY: check-bond-pad check-bond-pad-fault
+check-bond-pad:
+	$(BOND_PAD_CHECK) --sdc constraints/common.sdc
+check-bond-pad-fault:
+	mkdir -p build/fault
+	sed -E 's/^set bond_pad_max .*/set bond_pad_max 0.300/' constraints/common.sdc > build/fault/common.sdc
+	if $(BOND_PAD_CHECK) --sdc build/fault/common.sdc > build/fault/bond_pad.log; then \
+	  echo "bond_pad_cap passed a wrong figure"; exit 1; fi
+	grep "^BOND PAD FAIL: bond_pad_max 0.3 " build/fault/bond_pad.log
+	echo "bond_pad_cap failed it, as it should"
+
+# Proof that the map banks' read register holds the same word whether or not its strobe also takes functional
+# reads while bist_en is high (the surviving mutant 17), from the first read after reset on, on the kit's SRAM
+# model at a reduced size; and two wrong claims, which must fail.
+.PHONY: map-read-proof
+map-read-proof:
+	rm -rf $(FORMAL_DIR)/map_read_register_*
+	cd tests/formal && for task in proof from_reset no_bist_reads; do \
+	  sby -f map_read_register.sby -d $(abspath $(FORMAL_DIR))/map_read_register_$$task $$task || exit 1; done
