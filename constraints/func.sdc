@@ -55,7 +55,7 @@ set_false_path -hold -from [get_ports {spi_cs_n rst_n}] -to [get_ports spi_miso]
 
 # interrupt
 # host_irq is a level that the flight computer reads without a clock, so its path only needs a bound. 20 ns
-# covers the 4 mA pad into 10 pF (about 9 ns at the slow corner).
+# covers the pad into 10 pF (about 4.5 ns at the slow corner) with room.
 set_max_delay 20.0 -ignore_clock_latency -to [get_ports host_irq]
 # no hold requirement on an unclocked level
 set_false_path -hold -to [get_ports host_irq]

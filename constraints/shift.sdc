@@ -20,8 +20,7 @@ set_output_delay $tester_output_max -clock core_clk -max $other_outputs
 set_output_delay $tester_output_min -clock core_clk -min $other_outputs
 
 # interrupt
-# host_irq is strobed by the tester like the other outputs, but the 4 mA pad into 10 pF takes about 9 ns, so the
-# bound of the functional mode is kept.
+# host_irq is a level, so it keeps the bound of the functional mode rather than a tester strobe.
 set_max_delay 20.0 -ignore_clock_latency -to [get_ports host_irq]
 # no hold requirement on an unclocked level
 set_false_path -hold -to [get_ports host_irq]

@@ -9,9 +9,8 @@ here once. The internal structure is in the specification.
 Pins
 ----
 
-All signal pins are 3.3 V pads. Inputs use ``sg13g2_IOPadIn``, outputs
-``sg13g2_IOPadOut16mA`` (``wf_*``, ``spi_miso``) or ``sg13g2_IOPadOut4mA``
-(``host_irq``, ``scan_out``). Each output is rated for 10 pF.
+All signal pins are 3.3 V pads. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. Each output is rated for 10 pF.
 
 ================== === ===== ====================================================
 Pin                Dir Side  Function

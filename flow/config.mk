@@ -46,7 +46,9 @@ CTS_CLUSTER_SIZE = 8
 CTS_MAX_SLEW = 0.15
 CTS_MAX_SKEW = 0.3
 SETUP_MARGIN = 0.05
-HOLD_MARGIN = 0.1
+# The last global route and detailed routing leave the worst hold paths 40 to 50 ps under the repair margin. A
+# margin of 0.15 gave 0.100 ns at sign-off but took utilization over 53%.
+HOLD_MARGIN = 0.13
 HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 SHIFT_SDC = constraints/shift.sdc
 

@@ -155,6 +155,31 @@ while {$worst > $reach} {
   incr groups
   lassign [farthest_cell] worst far_x far_y
 }
+
+# pad input diodes
+# The output pads' abstract gives their c2p inputs no gate area, so antenna repair never judges the nets that
+# drive them. Each such net gets a diode at the core's edge next to the pin.
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set pad_diodes 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPadOut* [[$inst getMaster] getName]]} continue
+  set pad_input [$inst findITerm c2p]
+  if {[$pad_input getNet] eq "NULL"} {
+    stage_error "output pad [$inst getName] has no input net"
+  }
+  set box [$pad_input getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  set diode [odb::dbInst_create $block $diode_master pad_diode_[$inst getName]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$pad_input getNet]
+  incr pad_diodes
+}
+puts "pad input diodes: $pad_diodes"
+global_connect
 detailed_placement
 check_placement
 

@@ -229,7 +229,7 @@ module evaporite (
   (* keep *)
   sg13g2_IOPadVdd u_pad_vdd_north_1 ();
 
-  sg13g2_IOPadOut4mA u_pad_host_irq (
+  sg13g2_IOPadOut16mA u_pad_host_irq (
     .pad (host_irq),
     .c2p (host_irq_out)
   );
@@ -288,7 +288,7 @@ module evaporite (
     .p2c (scan_en_in)
   );
 
-  sg13g2_IOPadOut4mA u_pad_scan_out_0 (
+  sg13g2_IOPadOut16mA u_pad_scan_out_0 (
     .pad (scan_out[0]),
     .c2p (scan_out_out[0])
   );
@@ -296,12 +296,12 @@ module evaporite (
   (* keep *)
   sg13g2_IOPadVss u_pad_vss_south_1 ();
 
-  sg13g2_IOPadOut4mA u_pad_scan_out_1 (
+  sg13g2_IOPadOut16mA u_pad_scan_out_1 (
     .pad (scan_out[1]),
     .c2p (scan_out_out[1])
   );
 
-  sg13g2_IOPadOut4mA u_pad_scan_out_2 (
+  sg13g2_IOPadOut16mA u_pad_scan_out_2 (
     .pad (scan_out[2]),
     .c2p (scan_out_out[2])
   );
