@@ -17,16 +17,25 @@ VIEW_LIBS_typ_1p20V_25C = $(TYP_LIB_FILES)
 VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
 VIEW_FILES = $(V)/gds/evaporite.gds $(V)/lef/evaporite.lef $(foreach corner,$(VIEW_CORNERS),$(V)/lib/evaporite_$(corner).lib) \
   $(V)/verilog/evaporite.v $(V)/verilog/evaporite_physical.v $(foreach corner,$(VIEW_CORNERS),$(V)/spef/$(corner).spef) \
-  $(V)/sdc/func.sdc $(V)/sdc/mbist.sdc $(V)/sdc/shift.sdc $(V)/spares.csv $(V)/scan_chains.txt
+  $(V)/sdc/func.sdc $(V)/sdc/mbist.sdc $(V)/sdc/shift.sdc $(V)/spares.csv $(V)/scan_chains.txt $(V)/pad_map.csv
 export VIEWS_DIR
+
+# The small views are committed in COMMITTED_VIEWS, and the sign-off run holds them to the ones built here
+# ([[rebuilt]] in the sign-off configuration). 'make update-views' copies them after a change of the layout.
+COMMITTED_VIEWS = views
+SMALL_VIEWS = lef/evaporite.lef $(foreach corner,$(VIEW_CORNERS),lib/evaporite_$(corner).lib) \
+  sdc/func.sdc sdc/mbist.sdc sdc/shift.sdc spares.csv scan_chains.txt pad_map.csv
 
 # one layout session of flow/views.tcl, with the environment given, logged in VIEWS_DIR/logs
 view_session = mkdir -p $(V)/logs; status=0; $(2) $(PNR_RUN) -log $(V)/logs/$(1).log flow/views.tcl > /dev/null || status=$$?; \
   if grep -E "$(PNR_FATAL)" $(V)/logs/$(1).log; then echo "views $(1): stopped on the lines above"; exit 1; fi; \
   if [ $$status != 0 ]; then tail -20 $(V)/logs/$(1).log; exit $$status; fi
 
-.PHONY: views spares spares-fault scan-order-fault pad-map check-pad-map check-pad-map-fault
+.PHONY: views update-views spares spares-fault scan-order-fault pad-map check-pad-map check-pad-map-fault
 views: $(V)/MANIFEST.txt
+update-views: views
+	for view in $(SMALL_VIEWS); do mkdir -p $(COMMITTED_VIEWS)/$$(dirname $$view); \
+	  cp $(V)/$$view $(COMMITTED_VIEWS)/$$view; done
 
 # The views take the layout as build/flow holds it and never run the flow: a content stamp of the routed
 # layout stands for it as their input.
@@ -58,23 +67,33 @@ $(V)/scan_chains.txt: $(V)/layout.sha flow/views.tcl flow/common.tcl
 $(V)/sdc/func.sdc $(V)/sdc/mbist.sdc $(V)/sdc/shift.sdc $(V)/lib/timing_model.sdc &: $(SDC_FILES) scripts/views.py
 	$(PYTHON) scripts/views.py sdc $(SDC_FILES) --out $(V)/sdc --timing-sdc $(V)/lib/timing_model.sdc
 
-# parasitics: the sign-off extraction where its report names this layout, else the flow's own rules
-$(foreach corner,$(VIEW_CORNERS),$(V)/spef/$(corner).spef) &: $(V)/layout.sha scripts/views.py \
-  $(wildcard $(SIGNOFF_REPORT))
+# the router's extraction of the routed layout, the bond pads left to the constraints
+$(V)/extracted/evaporite.spef: $(V)/layout.sha flow/views.tcl flow/common.tcl
+	mkdir -p $(@D)
+	$(call view_session,extract,VIEW_STEP=extract VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SPEF=$@)
+
+# parasitics: the sign-off extraction where its report names this layout, else the router's
+$(foreach corner,$(VIEW_CORNERS),$(V)/spef/$(corner).spef) &: $(V)/layout.sha $(V)/extracted/evaporite.spef \
+  scripts/views.py $(wildcard $(SIGNOFF_REPORT))
 	mkdir -p $(V)/spef
 	status=0; $(PYTHON) scripts/views.py parasitics $(VIEW_CORNERS) --def $(S)/final/evaporite.def \
 	  --report $(SIGNOFF_REPORT) --parasitics $(SIGNOFF_PARASITICS) --out $(V)/spef || status=$$?; \
 	if [ $$status = 2 ]; then \
-	  $(call view_session,extract,VIEW_STEP=extract VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SPEF=$(V)/spef/extracted.spef); \
 	  $(PYTHON) scripts/views.py parasitics $(VIEW_CORNERS) --def $(S)/final/evaporite.def --report $(SIGNOFF_REPORT) \
-	    --parasitics $(SIGNOFF_PARASITICS) --extracted $(V)/spef/extracted.spef --rules $(RCX_RULES) --out $(V)/spef; \
+	    --parasitics $(SIGNOFF_PARASITICS) --extracted $(V)/extracted/evaporite.spef --rules $(RCX_RULES) --out $(V)/spef; \
 	elif [ $$status != 0 ]; then exit $$status; fi
 
 # timing model of each corner, one session a corner
-$(V)/lib/evaporite_%.lib: $(V)/spef/%.spef $(V)/lib/timing_model.sdc $(V)/layout.sha flow/views.tcl flow/common.tcl
+# The models take the router's extraction, so that the committed ones can be held to a build before sign-off.
+$(V)/lib/evaporite_%.lib: $(V)/extracted/evaporite.spef $(V)/lib/timing_model.sdc $(V)/layout.sha flow/views.tcl \
+  flow/common.tcl
 	$(call view_session,timing_$*,VIEW_STEP=timing VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" \
-	  VIEW_SPEF=$(V)/spef/$*.spef VIEW_SDC=$(V)/lib/timing_model.sdc)
+	  VIEW_SPEF=$(V)/extracted/evaporite.spef VIEW_SDC=$(V)/lib/timing_model.sdc)
 	grep "^timing model" $(V)/logs/timing_$*.log
+
+# pad map as a CSV view
+$(V)/pad_map.csv: $(V)/layout.sha scripts/pad_map.py
+	$(PAD_MAP) --csv $@
 
 # spare cells and their rule
 SPARE_LIST = $(PYTHON) scripts/spare_list.py $(foreach lef,$(LEF_FILES),--lef $(lef)) --reach $(SPARE_REACH)

@@ -237,6 +237,24 @@ def generate(args, run):
     return lines
 
 
+def write_csv(args):
+    """The pad map as a CSV view, pads counter-clockwise from the south-west corner, in um."""
+    sizes, classes = read_lef(args.lef)
+    die, pads, bonds, nets = read_def(args.def_file, sizes, classes)
+    if len(pads) != PADS:
+        raise Broken(f"{len(pads)} pads in {args.def_file}, {PADS} expected")
+    counts = {side: 0 for side in SIDES}
+    lines = ["pad,side,place,signal,instance,type,drive_ma,bond_x_um,bond_y_um"]
+    for number, row in enumerate(pad_rows(die, pads, bonds, nets), 1):
+        counts[row["side"]] += 1
+        drive = row["drive"].split()[0] if row["drive"] else ""
+        lines.append(f"{number},{row['side']},{counts[row['side']]},{row['signal']},{row['instance']},"
+                     f"{row['type']},{drive},{row['bond'][0]:.3f},{row['bond'][1]:.3f}")
+    with open(args.csv, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"pad map: {len(lines) - 1} pads written to {args.csv}")
+
+
 def committed(path):
     with open(path) as text:
         content = text.read()
@@ -253,11 +271,21 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--geometry", required=True, help="floorplan geometry with keepout_box and core_box")
     parser.add_argument("--gds", required=True, help="final GDS, for the seal ring")
-    parser.add_argument("--doc", required=True, help="document that holds the map between its markers")
+    parser.add_argument("--doc", help="document that holds the map between its markers")
+    parser.add_argument("--csv", help="write the pad map as a CSV view instead")
     parser.add_argument("--run", help="run that made the layout; in --check, the one the document names")
     parser.add_argument("--check", action="store_true", help="fail where the document's map differs")
     args = parser.parse_args()
 
+    if args.csv:
+        try:
+            write_csv(args)
+        except (Broken, OSError, AttributeError) as error:
+            print(f"PAD MAP FAIL: {error}")
+            return 1
+        return 0
+    if not args.doc:
+        parser.error("give --doc or --csv")
     try:
         content, head, block, tail = committed(args.doc)
         run = args.run

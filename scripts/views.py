@@ -85,8 +85,7 @@ def parasitics(args):
         for corner in args.corners:
             shutil.copyfile(args.extracted, os.path.join(args.out, f"{corner}.spef"))
             notes.append(f"{corner}.spef  extracted by the views target with the flow's rules ({args.rules}); "
-                         "one nominal extraction, the same for every corner")
-        os.remove(args.extracted)
+                         "one nominal extraction, the same for every corner, without the bond pads")
     else:
         reason = signed_layout(args.report, args.def_file)
         missing = [corner for corner in args.corners

@@ -158,3 +158,24 @@ says = "FLOORPLAN FAIL"
 
 [power]
 workload = "test=workload"
+
+# committed hand-off views, held to the ones that make views builds from this layout
+[[rebuilt]]
+committed = "views/lef/*.lef"
+built = "build/views/lef/*.lef"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/views/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/views/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built = "build/views/*.csv"
+
+[[rebuilt]]
+committed = "views/scan_chains.txt"
+built = "build/views/scan_chains.txt"
