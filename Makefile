@@ -155,14 +155,22 @@ check-final-fault: $(S)/final/evaporite.gds
 	$(FINAL_CHECK) $(S)/fault/final.def --gds $(S)/fault/final.gds > $(S)/fault/final.txt || true
 	$(PYTHON) tests/faults/expect_failures.py $(S)/fault/final.txt $(S)/fault/final.def.expected
 
-# sign-off: the whole sign-off command on the routed layout, then the project's own checks of it. Every part
-# runs, and the target fails if any part failed.
+# sign-off: the hand-off views, which the sign-off command holds to the committed ones, then the whole sign-off
+# command on the routed layout with the antenna decks on the GDS beside it, then the project's own checks. Every
+# part runs, and the target fails if any part failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/evaporite
 SIGNOFF_FLAGS ?=
+ANTENNA_LOG = $(S)/antenna.log
 signoff: $(S)/final/evaporite.gds
 	failed=""; \
+	$(MAKE) views || failed="$$failed views"; \
+	( $(MAKE) antenna-gds > $(ANTENNA_LOG) 2>&1 ) & antenna=$$!; \
 	signoff run signoff/evaporite.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	wait $$antenna || failed="$$failed antenna-gds"; tail -40 $(ANTENNA_LOG); \
+	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) port-timing || failed="$$failed port-timing"; \
+	$(MAKE) check-bond-pad || failed="$$failed check-bond-pad"; \
 	$(MAKE) check-final || failed="$$failed check-final"; \
 	$(MAKE) check-final-fault || failed="$$failed check-final-fault"; \
 	$(MAKE) gate GATE_NETLIST=$(S)/route/route.v || failed="$$failed gate"; \
@@ -246,4 +254,4 @@ gate-faults:
 	$(call gate_fault,bist_men_on_edge,bist_netlist,'^BIST QUIET FAIL: .*u_map_ram1.* 0 cycles after A_BIST_EN went 1' '^BIST QUIET FAIL: .*u_map_ram1.* before A_BIST_EN went 0' '^BIST FAIL: quiet cycles around A_BIST_EN')
 
 # Targets outside the flow. They are kept out of the Makefile so that editing them redoes no layout stage.
-include mk/handoff.mk mk/reports.mk
+include mk/handoff.mk mk/reports.mk mk/antenna.mk
