@@ -261,13 +261,78 @@ the routed layout route-2 and its whole sign-off run signoff-3 (runs table).
        SPI flop reset by ``spi_cs_n`` fails with ``spi_cs_n`` high.
      - ``make gate``
 
+Release 1.1 findings
+--------------------
+
+The hand-off review of release 1.0 raised the cases below. Layout figures
+come from the routed layout route-3 and its whole sign-off run signoff-5,
+trial runs from the records closure-ports and closure-antenna (runs table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The route stage's extraction took each of a bond pad's six plates for
+       a wire over the substrate, 1.64 pF on every port net, and reported
+       ``spi_miso`` at -2.572 ns (route-2). The sign-off extraction holds
+       no parasitics for the port nets, so it counted no bond pad at all.
+     - serious
+     - The constraints add the bond pad to every port as wire load, 0.346 pF
+       for setup and 0.101 pF for hold, from the technology LEF's area and
+       fringe figures, and the flow's extraction leaves the bond pads out.
+     - ``make check-bond-pad`` and its fault, ``make port-timing``,
+       signoff-5
+   * - H2
+     - With the bond pad counted, the four 4 mA output pads (``host_irq``,
+       ``scan_out``) drive 10.35 pF, past the end of their delay tables at
+       10 pF, and the sign-off electrical check failed on them (trial
+       timing-1).
+     - serious
+     - Every output pad is ``sg13g2_IOPadOut16mA``, whose tables reach 15 pF
+       (a change of the pad ring in the RTL).
+     - signoff-5
+   * - H3
+     - With the bond pad counted, ``spi_miso`` kept 0.348 ns (trial
+       timing-1). Its register's falling-edge inverter hung below a leaf of
+       the balanced tree, 0.53 ns after the mean of the SPI port registers
+       (signoff-4).
+     - moderate
+     - The inverter takes the SPI clock from the clock mux, as a
+       ``sg13g2_inv_8`` beside it. ``spi_miso`` keeps +0.489 ns.
+     - ``make port-timing``, signoff-5
+   * - H4
+     - No check judged the antenna rule on the nets into the output pads,
+       whose abstract carries no gate area.
+     - moderate
+     - A diode beside each output pad's input, placed before global
+       routing, and the kit's antenna deck and a stricter copy of it on the
+       final GDS (``make antenna-gds``), which a long Metal2 wire drawn onto
+       a pad input fails.
+     - ``make antenna-gds``, ``make antenna-gds-fault``
+   * - H5
+     - Memory BIST started with ``test_mode`` high: the soft reset then acts
+       on no flop, the delay line keeps accessing ``u_dly_ram``, and the
+       wrapper's assertion fires at the ``bist_en`` edge (the access rule of
+       finding R6).
+     - moderate
+     - None in the RTL. The memory BIST procedure requires ``test_mode``
+       low, as the integration notes say.
+     - simulation trial, mut-3 record
+
 Mutation check
 --------------
 
 The sign-off command's mutation check (run mut-1, on the frozen RTL) caught 28
 of its 30 mutants over all modules and 20 of 20 in control logic. The two
 survivors are answered as follows. With the bench as it now stands, the check
-catches 29 of 30 and 20 of 20 (run mut-2), and every bench run passes.
+catches 29 of 30 and 20 of 20 (runs mut-2 and mut-3), and every bench run
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -280,21 +345,27 @@ catches 29 of 30 and 20 of 20 (run mut-2), and every bench run passes.
    * - 17
      - ``~bist_en`` stuck at 1 in the read strobe ``men & ren & ~bist_en``
        of ``u_map_ram2``'s read register.
-     - No input at the ports reveals it while ``test_mode`` is low. The
-       strobes differ only when the bank has a functional access while
-       ``bist_en`` is high, and every map bank's ``A_MEN`` is gated by the
-       soft reset. A proof of the register file and BIST engine, with every
-       other input free, shows that the soft reset is on whenever
-       ``bist_en`` is high (``make bist-proof``). The same job with
-       ``test_mode`` free fails, as it should, on a trace that starts BIST
-       with ``test_mode`` high. The proof covers this condition, not a
-       comparison of the mutant with the design, and the sign-off command
-       still lists the mutant as a survivor. In ``test_mode`` the soft
-       reset acts on no flop, and the extra load copies the macro output
-       that the previous read has already loaded, so the mutant could show
-       only the macro's undefined output before its first read. That case
-       is not tested.
-     - ``make bist-proof``
+     - No port shows it, with ``test_mode`` low or high. With
+       ``test_mode`` low, a proof of the register file and BIST engine shows
+       that the soft reset is on whenever ``bist_en`` is high, so no map bank
+       has a functional access during BIST (``make bist-proof``; the same
+       job with ``test_mode`` free fails, as it should). With ``test_mode``
+       high the mutant's extra loads do happen, but the macro's output
+       register changes only on a read, and the strobe marks exactly those
+       reads, so an extra load takes the word that the register already
+       holds. A proof on the kit's SRAM model at a reduced size shows the
+       two read registers equal from the first read after reset on
+       (``make map-read-proof``; the claim from reset itself and a register
+       that misses BIST reads both fail, as they should). Only ``rst_n``,
+       which clears the read register and not the macro's output, separates
+       them before that read, and nothing uses map bank 2's data in that
+       window. BIST started over SPI with ``test_mode`` high at four points
+       of traffic (mid-frame and mid-transform) gave 176 to 326 extra loads a
+       run and identical port traces against a copy with the mutant, over
+       45,000 to 54,000 cycles. That run is not in the bench, which already
+       holds the twelve runs that the sign-off command allows, and the
+       mutant stays a survivor (29 of 30, control 20 of 20, run mut-3).
+     - ``make bist-proof``, ``make map-read-proof``, mut-3
    * - 18
      - ``~shift[6]`` stuck at 1 in ``read_issue``, so that every write
        frame also issues a read of its address.

@@ -85,7 +85,7 @@ first fall of ``spi_cs_n``       at least 50 ns after ``rst_n`` rises
 ``spi_miso`` is a push-pull 16 mA output that drives low whenever no read is
 in progress. It cannot share a MISO line with another slave without a buffer
 that the board enables with ``spi_cs_n``. ``host_irq`` is an active-high level
-from a 4 mA pad, and the chip bounds its path to 20 ns into 10 pF.
+from a 16 mA pad, and the chip bounds its path to 20 ns into 10 pF.
 
 Frame port at the board
 -----------------------
@@ -110,6 +110,97 @@ the pad into 10 pF, passes at every corner with no timing exception in run
 signoff-3 (design review, finding R3). Route ``wf_clk`` and the data lines
 with matched lengths, and keep each load at or below 10 pF, because sign-off
 judged the pads only up to that load.
+
+Port timing
+-----------
+
+Every output drives 10 pF on the board, and every input is driven by a
+``sg13g2_buf_4`` model of the board's driver. Each port's net also holds its
+bond pad, which the constraints add as wire load: 0.346 pF for setup (all six
+plates over the substrate) and 0.101 pF for hold (the Metal2 plate), from the
+technology's area and fringe figures (Evaporite-GRC specification, section
+Port loads). Both the sign-off timing and ``make port-timing`` count it.
+
+``make port-timing`` times every port path on the router's extraction of the
+routed layout, at each corner in each mode, and fails on a negative slack.
+``make signoff`` runs it. The table gives the worst slack over the three
+modes in ns, with the mode, for the routed layout of run route-3. A clock
+port's slack is that of the tree behind it, so it is not listed; the clock
+rules are in the section on clocks. ``test_mode`` is held by case analysis in
+every mode, and ``host_irq`` and ``rst_n`` have no hold requirement.
+
+============ ====== ============= ============= ============= ============= ============= =============
+port         dir    setup slow    hold slow     setup typ     hold typ      setup fast    hold fast
+============ ====== ============= ============= ============= ============= ============= =============
+core_clk     input  clock         clock         clock         clock         clock         clock
+host_irq     output +14.064 func  -             +16.351 func  -             +17.495 func  -
+rst_n        input  +2.467 shift  -             +5.586 shift  -             +7.038 shift  -
+scan_en      input  +9.469 shift  +1.020 shift  +11.500 shift +1.349 shift  +12.604 shift +1.541 shift
+scan_in[0]   input  +0.667 func   +20.249 shift +1.670 func   +20.888 shift +2.217 func   +21.228 shift
+scan_in[1]   input  +1.765 func   +1.110 func   +2.286 func   +1.407 func   +2.540 func   +1.603 func
+scan_in[2]   input  +1.995 func   +1.014 func   +2.460 func   +1.332 func   +2.681 func   +1.520 func
+scan_out[0]  output +20.900 shift +6.949 shift  +24.240 shift +4.091 shift  +26.011 shift +2.701 shift
+scan_out[1]  output +20.600 shift +7.106 shift  +24.016 shift +4.208 shift  +25.844 shift +2.797 shift
+scan_out[2]  output +20.548 shift +7.289 shift  +24.026 shift +4.291 shift  +25.875 shift +2.825 shift
+smp_clk      input  clock         clock         clock         clock         clock         clock
+smp_dir_i[0] input  +6.867 func   +1.243 shift  +7.479 func   +1.482 shift  +7.781 func   +1.651 shift
+smp_dir_i[1] input  +7.026 func   +1.171 shift  +7.566 func   +1.437 shift  +7.832 func   +1.627 shift
+smp_dir_q[0] input  +6.936 func   +1.160 shift  +7.511 func   +1.426 shift  +7.792 func   +1.616 shift
+smp_dir_q[1] input  +6.863 func   +1.174 shift  +7.472 func   +1.431 shift  +7.776 func   +1.616 shift
+smp_ref_i[0] input  +7.020 func   +1.234 shift  +7.578 func   +1.465 shift  +7.846 func   +1.636 shift
+smp_ref_i[1] input  +7.039 func   +1.181 shift  +7.588 func   +1.434 shift  +7.851 func   +1.616 shift
+smp_ref_q[0] input  +6.790 func   +1.244 shift  +7.429 func   +1.478 shift  +7.744 func   +1.648 shift
+smp_ref_q[1] input  +6.989 func   +1.157 shift  +7.561 func   +1.426 shift  +7.838 func   +1.612 shift
+spi_cs_n     input  +4.381 func   +1.695 shift  +5.826 func   +1.444 func   +6.574 func   +0.936 func
+spi_miso     output +0.419 func   +7.245 shift  +3.374 func   +5.010 shift  +4.845 func   +3.979 shift
+spi_mosi     input  +6.077 func   +1.046 shift  +6.863 func   +1.342 shift  +7.266 func   +1.536 shift
+spi_sck      input  clock         clock         clock         clock         clock         clock
+test_mode    input  -             -             -             -             -             -
+wf_clk       output clock         clock         clock         clock         clock         clock
+wf_data[0]   output +9.909 func   +6.221 shift  +10.213 func  +3.641 shift  +10.385 func  +2.396 shift
+wf_data[1]   output +9.953 func   +6.201 shift  +10.242 func  +3.627 shift  +10.404 func  +2.386 shift
+wf_data[2]   output +10.008 func  +6.175 shift  +10.280 func  +3.609 shift  +10.428 func  +2.372 shift
+wf_data[3]   output +9.971 func   +6.177 shift  +10.255 func  +3.610 shift  +10.414 func  +2.374 shift
+wf_data[4]   output +10.031 func  +6.147 shift  +10.295 func  +3.591 shift  +10.439 func  +2.361 shift
+wf_data[5]   output +9.804 func   +6.290 shift  +10.148 func  +3.684 shift  +10.346 func  +2.422 shift
+wf_data[6]   output +9.783 func   +6.268 shift  +10.134 func  +3.670 shift  +10.337 func  +2.414 shift
+wf_data[7]   output +9.897 func   +6.241 shift  +10.206 func  +3.653 shift  +10.381 func  +2.403 shift
+wf_frame     output +9.849 func   +6.263 shift  +10.175 func  +3.668 shift  +10.361 func  +2.413 shift
+============ ====== ============= ============= ============= ============= ============= =============
+
+The sign-off timing of the same layout (run signoff-5) agrees: ``spi_miso``
+is the tightest port path at +0.489 ns (slow, ``func``), ahead of
+``scan_in[0]`` at +0.674 ns, which is timed in ``func`` against the tester's
+budget although ``scan_en`` is low there. Both are above the 0.25 ns setup
+uncertainty.
+
+The output pads' slew into the board's 10 pF and the bond pad, at the slow
+corner, from the pads' Liberty tables (the worst over the modes, in ns):
+
+=========== ==================== ===== =====
+port        pad pin              rise  fall
+=========== ==================== ===== =====
+host_irq    u_pad_host_irq/pad   3.873 3.660
+scan_out[0] u_pad_scan_out_0/pad 3.873 3.660
+scan_out[1] u_pad_scan_out_1/pad 3.873 3.660
+scan_out[2] u_pad_scan_out_2/pad 3.873 3.660
+spi_miso    u_pad_spi_miso/pad   3.872 3.660
+wf_clk      u_pad_wf_clk/pad     3.873 3.660
+wf_data[0]  u_pad_wf_data_0/pad  3.873 3.660
+wf_data[1]  u_pad_wf_data_1/pad  3.873 3.660
+wf_data[2]  u_pad_wf_data_2/pad  3.873 3.660
+wf_data[3]  u_pad_wf_data_3/pad  3.873 3.660
+wf_data[4]  u_pad_wf_data_4/pad  3.873 3.660
+wf_data[5]  u_pad_wf_data_5/pad  3.873 3.660
+wf_data[6]  u_pad_wf_data_6/pad  3.873 3.660
+wf_data[7]  u_pad_wf_data_7/pad  3.873 3.660
+wf_frame    u_pad_wf_frame/pad   3.873 3.660
+=========== ==================== ===== =====
+
+These loads lie above the pad's own Liberty limit of 2.1 pF but inside its
+delay tables, which reach 15 pF, and sign-off holds them to that range. Every output pad is
+``sg13g2_IOPadOut16mA``: the 4 mA pad's tables end at 10 pF, which the board
+load and the bond pad together exceed.
 
 Supplies and power
 ------------------
@@ -170,7 +261,7 @@ and every output is rated for 10 pF.
 
 .. pad-map start
 
-The tables below are generated by ``scripts/pad_map.py`` from the routed layout of run route-2,
+The tables below are generated by ``scripts/pad_map.py`` from the routed layout of run route-3,
 in die coordinates with the origin at the die's south-west corner. ``make pad-map`` writes them again.
 
 ==================== ============================================
@@ -196,10 +287,10 @@ Pad Side  Place Signal           Instance                Type     Drive Bond x  
 8   south 8     ``rst_n``        ``u_pad_rst_n``         input    -     1,320.00 105.00
 9   south 9     ``test_mode``    ``u_pad_test_mode``     input    -     1,450.00 105.00
 10  south 10    ``scan_en``      ``u_pad_scan_en``       input    -     1,580.00 105.00
-11  south 11    ``scan_out[0]``  ``u_pad_scan_out_0``    output   4 mA  1,710.00 105.00
+11  south 11    ``scan_out[0]``  ``u_pad_scan_out_0``    output   16 mA 1,710.00 105.00
 12  south 12    ``VSS``          ``u_pad_vss_south_1``   core VSS -     1,840.00 105.00
-13  south 13    ``scan_out[1]``  ``u_pad_scan_out_1``    output   4 mA  1,970.00 105.00
-14  south 14    ``scan_out[2]``  ``u_pad_scan_out_2``    output   4 mA  2,100.00 105.00
+13  south 13    ``scan_out[1]``  ``u_pad_scan_out_1``    output   16 mA 1,970.00 105.00
+14  south 14    ``scan_out[2]``  ``u_pad_scan_out_2``    output   16 mA 2,100.00 105.00
 15  east  1     ``wf_clk``       ``u_pad_wf_clk``        output   16 mA 2,408.00 410.00
 16  east  2     ``wf_frame``     ``u_pad_wf_frame``      output   16 mA 2,408.00 540.00
 17  east  3     ``wf_data[7]``   ``u_pad_wf_data_7``     output   16 mA 2,408.00 670.00
@@ -217,7 +308,7 @@ Pad Side  Place Signal           Instance                Type     Drive Bond x  
 29  north 1     ``IOVDD``        ``u_pad_iovdd_north_2`` I/O VDD  -     2,100.00 2,408.00
 30  north 2     ``VSS``          ``u_pad_vss_north_1``   core VSS -     1,970.00 2,408.00
 31  north 3     ``IOVSS``        ``u_pad_iovss_north_1`` I/O VSS  -     1,840.00 2,408.00
-32  north 4     ``host_irq``     ``u_pad_host_irq``      output   4 mA  1,710.00 2,408.00
+32  north 4     ``host_irq``     ``u_pad_host_irq``      output   16 mA 1,710.00 2,408.00
 33  north 5     ``VDD``          ``u_pad_vdd_north_1``   core VDD -     1,580.00 2,408.00
 34  north 6     ``IOVDD``        ``u_pad_iovdd_north_1`` I/O VDD  -     1,450.00 2,408.00
 35  north 7     ``spi_miso``     ``u_pad_spi_miso``      output   16 mA 1,320.00 2,408.00
@@ -337,7 +428,10 @@ itself: ``BIST_START`` sets ``CTRL.SOFT_RESET``, which drops every functional
 of each ``A_BIST_EN`` edge. ``SOFT_RESET`` cannot be cleared while BIST runs,
 and ``A_BIST_EN`` has fallen by the time ``BIST_DONE`` is set, so the host
 only has to wait for ``BIST_DONE`` before it clears ``SOFT_RESET``. The host
-may start BIST in mid-traffic. The rule is held by assertions in the SRAM
+may start BIST in mid-traffic, but only with ``test_mode`` low. In test mode
+``SOFT_RESET`` acts on no flop, so the delay line keeps accessing
+``u_dly_ram`` and breaks the rule at the ``A_BIST_EN`` edges (design review,
+finding H5). The rule is held by assertions in the SRAM
 wrappers in RTL simulation, and on the netlist by a monitor at the pins of
 every macro in the bench below.
 
@@ -454,36 +548,47 @@ Hand-off views
 
 ``make views`` builds the views of the layout in ``build/flow`` into
 ``build/views`` (``VIEWS_DIR``) without running the flow, and lists every
-file with its size in ``MANIFEST.txt``.
+file with its size in ``MANIFEST.txt``. The small views that the package and
+chip groups take are also committed under ``views/``, and every whole
+sign-off run holds them to the ones just built from the routed layout (the
+check ``rebuilt``), so the committed files are those of the signed-off
+layout. ``make update-views`` copies them there after a change of the
+layout. The GDS, the netlists and the parasitics are built views only.
 
-==================================== =====================================================================
-File                                 Content
-==================================== =====================================================================
-``gds/evaporite.gds``                final GDS with seal ring and fill, and the manifest says whether the
-                                     sign-off report names it
-``lef/evaporite.lef``                abstract: die size, pins and obstructions
-``lib/evaporite_CORNER.lib``         timing model of the ``func`` mode at the slow, typical and fast
-                                     corners, each from its own session with that corner's libraries
-``verilog/evaporite.v``              routed netlist without filler, decap, diodes, bond pads, pad fillers
-                                     and corners
-``verilog/evaporite_physical.v``     routed netlist with every cell and the supply connections
-``spef/CORNER.spef``                 parasitics of each corner
-``sdc/func.sdc`` and others          constraints of each mode, with the shared file spliced in
-``spares.csv``                       spare cells: group, instance, cell, lower-left corner, orientation
-``scan_chains.txt``                  scan chain order
-==================================== =====================================================================
+==================================== ========= ===========================================================
+File                                 Committed Content
+==================================== ========= ===========================================================
+``gds/evaporite.gds``                no        final GDS with seal ring and fill, and the manifest says
+                                               whether the sign-off report names it
+``lef/evaporite.lef``                yes       abstract: die size, pins and obstructions
+``lib/evaporite_CORNER.lib``         yes       timing model of the ``func`` mode at the slow, typical and
+                                               fast corners, each from its own session with that corner's
+                                               libraries
+``sdc/func.sdc`` and others          yes       constraints of each mode, with the shared file spliced in
+``pad_map.csv``                      yes       pad map: side, place, signal, instance, type, drive and
+                                               bond pad centre
+``spares.csv``                       yes       spare cells: group, instance, cell, lower-left corner,
+                                               orientation
+``scan_chains.txt``                  yes       scan chain order
+``verilog/evaporite.v``              no        routed netlist without filler, decap, diodes, bond pads, pad
+                                               fillers and corners
+``verilog/evaporite_physical.v``     no        routed netlist with every cell and the supply connections
+``spef/CORNER.spef``                 no        parasitics of each corner
+==================================== ========= ===========================================================
 
-The parasitics are the sign-off extraction's when the sign-off report names
-the layout's DEF, and otherwise one extraction with the flow's rules, used
-for every corner. ``MANIFEST.txt`` says which. The timing models are written
-from the functional constraints without the board's driving cell, which
-would otherwise count in every input arc. Their output pins carry the pads'
-Liberty limits of 0.66 pF (4 mA) and 2.1 pF (16 mA), below the 10 pF that
-each output is rated for. Sign-off holds the board load to the range of the
-pads' delay tables instead, and a board-level tool will flag those limits.
-In the abstract, each signal pin is the Metal5 edge of its pad's pin, where
-the flow placed it, and the supply pins are the bond pads. The bond pads of
-signals are in the pad map. The abstract carries no antenna gate areas.
+The timing models are written on the router's extraction of the routed
+layout, with the bond pads counted by the constraints as in the section Port
+timing, so that they can be built and compared before sign-off runs. The
+parasitics views are the sign-off extraction's when the sign-off report names
+the layout's DEF, and otherwise the same router's extraction for every
+corner. ``MANIFEST.txt`` says which. The timing models are written from the
+functional constraints without the board's driving cell, which would
+otherwise count in every input arc. Their output pins carry the pad's Liberty
+limit of 2.1 pF, below the 10 pF that each output is rated for. Sign-off holds
+the board load to the range of the pad's delay tables instead, and a
+board-level tool will flag that limit. In the abstract, each signal pin is
+the Metal5 edge of its pad's pin, where the flow placed it, and the supply
+pins are the bond pads. The abstract carries no antenna gate areas.
 
 ``spares.csv`` comes with the spare-cell rule and its figures. In route-2,
 96 groups of 1,632 cells take 2.29% of the other logic cells' area (the rule

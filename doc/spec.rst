@@ -322,6 +322,51 @@ frame port          14 ns out      25 - 14 = 11 ns for clock-to-output and pad, 
 SPI                 25 ns each way 33.3 - 25 = 8.3 ns half-period paths
 =================== ============== ===================================================
 
+Port loads
+~~~~~~~~~~
+
+Every output drives 10 pF on the board, and every input is driven by a
+``sg13g2_buf_4``. Each port's net also carries its bond pad, a stack of
+70 x 70 um plates on Metal2 to TopMetal2 that joins the pad's pin by
+abutment, so no wire leads to it and neither extraction counts it right. The
+sign-off extraction holds no parasitics for the port nets at all. The
+router's extraction took each of the six plates for a wire of its own over the
+substrate, 1.62 pF a pad, which put 1.64 pF on every port net and made
+``spi_miso`` miss by 2.57 ns in the route stage's report of run route-2 (most
+of it through the slow edge that the board's driver then gives ``spi_sck``).
+
+We take the bond pad's capacitance from the technology LEF's area and fringe
+figures instead. Each plate alone over the substrate gives:
+
+========= ========= =========== ==========
+Plate     Area (pF) Fringe (pF) Total (pF)
+========= ========= =========== ==========
+Metal2    0.0887    0.0125      0.1012
+Metal3    0.0588    0.0125      0.0713
+Metal4    0.0438    0.0126      0.0564
+Metal5    0.0349    0.0122      0.0472
+TopMetal1 0.0276    0.0142      0.0419
+TopMetal2 0.0158    0.0117      0.0275
+========= ========= =========== ==========
+
+The Metal2 plate shields most of the others from the substrate, so the real
+figure lies between the Metal2 plate alone, 0.101 pF, and the sum, 0.346 pF.
+The constraints add the sum to every port as wire load for setup and the
+Metal2 plate for hold, and the router's extraction leaves the bond pads out so
+that they count once. ``make check-bond-pad`` recomputes both figures from
+the technology LEF and fails where the constraints differ.
+
+``spi_miso`` is the tightest port path. In the 8.3 ns that the host leaves,
+the board's driver and the input pad take about 1.7 ns of ``spi_sck``, the
+output pad about 4.6 ns into 10.35 pF, and the clock tree and the register
+the rest. The MISO register is the only SPI register on the falling edge, and
+its inverter hung below a leaf of the balanced tree, 0.53 ns after the mean of
+the other SPI port registers (sign-off run signoff-4). The flow now feeds that
+inverter, as a strong cell, straight from the SPI clock mux, which gains about
+0.2 ns. With the bond pads counted, ``spi_miso`` keeps more than the 0.25 ns
+setup uncertainty in hand at the slow corner; the integration notes give every
+port's slack.
+
 Cycle budgets
 ~~~~~~~~~~~~~
 
