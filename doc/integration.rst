@@ -9,9 +9,8 @@ and how the scan chains and the memory BIST are run on the tester. Pins,
 registers and frame formats are defined in the Evaporite-GRC interface
 document, and these notes repeat only what the board and the tester need.
 Every figure names the run that produced it (runs table). Layout figures come
-from the routed layout route-2 and power, drop and timing from its sign-off
-run signoff-3, repeated by release 1.0's whole run signoff-4, which signed
-the chip off (SIGNOFF PASS).
+from the routed layout route-3 and power, drop and timing from release 1.1's
+whole sign-off run signoff-5, which signed the chip off (SIGNOFF PASS).
 
 Clocks
 ------
@@ -107,7 +106,7 @@ output delay left to the board    14 ns before the capturing edge, into 10 pF
 The receiver therefore has 14 ns for its setup time and any skew between the
 ``wf_clk`` and data traces. The chip's own part, 11 ns for clock to output and
 the pad into 10 pF, passes at every corner with no timing exception in run
-signoff-3 (design review, finding R3). Route ``wf_clk`` and the data lines
+signoff-5 (design review, finding R3). Route ``wf_clk`` and the data lines
 with matched lengths, and keep each load at or below 10 pF, because sign-off
 judged the pads only up to that load.
 
@@ -228,12 +227,12 @@ the bench at the typical corner.
 ============================== =========================================== ==========
 Figure                         Value                                       Run
 ============================== =========================================== ==========
-power, workload                47.2 mW                                     signoff-3
-of which clock trees           7.1 mW                                      signoff-3
-of which pads                  6.0 mW                                      signoff-3
-of which SRAMs                 1.3 mW                                      signoff-3
-static IR drop, each rail      0.34% (4.1 mV) at 1 x the workload's power  signoff-3
-static IR drop, 1.25 x power   0.43% (5.2 mV), scaled from the 1 x figure  signoff-3
+power, workload                48.1 mW                                     signoff-5
+of which clock trees           7.6 mW                                      signoff-5
+of which pads                  6.2 mW                                      signoff-5
+of which SRAMs                 1.3 mW                                      signoff-5
+static IR drop, each rail      0.34% (4.0 mV) at 1 x the workload's power  signoff-5
+static IR drop, 1.25 x power   0.42% (5.0 mV), scaled from the 1 x figure  signoff-5
 limit on the drop              2% at 1.25 x power, held to 1.6% at 1 x     spec
 ============================== =========================================== ==========
 
@@ -243,7 +242,7 @@ Reserved north-east corner
 A square of 359.10 um at the north-east corner of the core is held for the
 mixed-signal group's process monitor and trim fuses. In die coordinates, with
 the origin at the die's south-west corner, it spans (1,791.30, 1,791.72) to
-(2,150.40, 2,150.82) um. In route-2 it holds no cell, wire, via, pin, fill or
+(2,150.40, 2,150.82) um. In route-3 it holds no cell, wire, via, pin, fill or
 grid strap on any layer, in the DEF and in the final GDS (the routed layout
 check of ``make check-final``). The core ring runs outside the core, so it
 passes the square on its north and east sides, and the nearest pads are the
@@ -361,7 +360,7 @@ strobing it on ``scan_out``. Chain 0 is one cycle shorter because its first
 flop (the SPI output bit) takes the falling edge. The lock-up latches
 (``sg13g2_dllrq_1``) sit where a chain passes from one clock tree to the next
 and are open while the earlier tree's clock is low, so they add no cycle.
-Counts and shift cycles are those of route-2 and of the netlist flush of
+Counts and shift cycles are those of route-3 and of the netlist flush of
 ``make gate``.
 
 The tester runs scan as follows:
@@ -502,7 +501,7 @@ traffic, and a tester can leave them out. Bytes are sent MSB first.
        edge
 
 The bench gives up after 40,000 core cycles without ``BIST_DONE``. On the
-netlist of route-2 the poll of step 6 saw the result 5,599 core cycles after
+netlist of route-3 (signoff-5) the poll of step 6 saw the result 5,599 core cycles after
 the start frame, because one read frame takes about 400 core cycles at
 15 MHz, and the monitor saw 258 functional accesses before BIST, 14 edges of
 ``A_BIST_EN`` and no violation. Step 9 also clears ``TRK_ENABLE`` and
@@ -533,15 +532,33 @@ holds one output bit of that macro at 0.
 Antenna check at the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off antenna check of signoff-3 ran on the routed database and found
-no net or pin violation. It judges every net against the gate areas that the
-LEF files give, which covers the inputs of the standard cells and the SRAMs.
-The pad cells' LEF and the bond pad's LEF carry no antenna figures at all, so
-the check did not judge the inputs of ``bondpad_70x70``,
-``sg13g2_IOPadOut4mA`` and ``sg13g2_IOPadOut16mA``: the nets from the core to
-the 15 output pads and the nets between each pad and its bond pad. The
-inputs of the 19 input pads drive standard cells and were checked, without
-credit for the pad's own diffusion.
+The sign-off antenna check runs on the routed database and judges every net
+against the gate areas that the LEF files give, which covers the inputs of
+the standard cells and the SRAMs. The pad cells' and the bond pad's LEF carry
+no antenna figures, so that check cannot judge the 15 nets from the core to
+the output pads' ``c2p`` inputs. Each of those nets now has a diode beside
+the pad's input, placed by the flow before global routing.
+
+``make antenna-gds`` runs two decks on the final GDS itself, so they judge
+every net from the gates drawn in the layout, the pads' own inputs included:
+
+- the kit's antenna deck as installed, which counts any source or drain
+  diffusion on a net as protection, even where only a higher metal joins it;
+- a stricter copy of it, derived at run time into ``build/``, which counts
+  diffusion only at the layers whose metal, patterned so far, joins it to the
+  gate.
+
+The target fails on any marker of either deck, on a deck that does not
+finish or exits with an error, and on a report that it cannot read, and it
+lists the 15 pad input nets with the markers on each. On the GDS of route-3
+both decks gave no marker, in 1,604 s and 1,529 s side by side (about 5 GB
+each); ``make signoff`` runs them beside the sign-off command. ``make
+antenna-gds-fault`` draws a Metal2 antenna of 115,000 um2 from
+``host_irq``'s pad input into the empty corner and must fail. A third copy,
+in which only diffusion under the diode marker protects a gate, is not part
+of the target: it counts no driver at all and flags 2,075 markers on 647
+core gates whose drivers are joined at or below the failing layer (record
+closure-antenna).
 
 Hand-off views
 --------------
@@ -590,19 +607,26 @@ board-level tool will flag that limit. In the abstract, each signal pin is
 the Metal5 edge of its pad's pin, where the flow placed it, and the supply
 pins are the bond pads. The abstract carries no antenna gate areas.
 
-``spares.csv`` comes with the spare-cell rule and its figures. In route-2,
-96 groups of 1,632 cells take 2.29% of the other logic cells' area (the rule
-asks about 2%, held to 1.5% to 3%), and the farthest logic cell is 132.9 um
-from the centre of a group, against the rule's 150 um.
+``spares.csv`` comes with the spare-cell rule and its figures. In route-3,
+97 groups take 2.24% of the other logic cells' area (the rule asks about 2%,
+held to 1.5% to 3%), and the farthest logic cell is 134.4 um from the centre
+of a group, against the rule's 150 um.
 
 Open items
 ----------
 
-- Release 1.0 (commit ``722c6eb``) is signed off: its whole run, signoff-4,
-  gave SIGNOFF PASS with nothing pending. The items below are limits of what
-  was checked, not failures.
-- The antenna rule is not checked on the inputs of the output pads and bond
-  pads.
-- There are no ATPG patterns or fault coverage figure for the scan chains.
-- The timing models' output capacitance limits lie below the 10 pF board
-  load.
+- Release 1.1 is signed off by its whole run, signoff-5, with nothing
+  pending. The items below are limits of what was checked, not failures.
+- There are no ATPG patterns or stuck-at coverage figure for the scan
+  chains, because no ATPG tool is installed on the machine that built the
+  chip. The chains are flushed on the routed netlist, which shows that they
+  shift, not which faults the capture would detect.
+- The memory BIST uses solid backgrounds (all zeros and all ones), so faults
+  that couple two bits of the same word are not targeted.
+- Mutant 17 of the mutation check survives; it is equal to the design at the
+  ports (design review, mutation check).
+- The sign-off extraction holds no parasitics for the port nets, so the
+  bond pads reach sign-off only through the constraints' wire load.
+- The timing models' output capacitance limit (2.1 pF) lies below the 10 pF
+  board load.
+- The abstract carries no antenna gate areas.

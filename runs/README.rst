@@ -23,17 +23,32 @@ signoff-2  slack only     4c6067a   +0.702   0.000   +0.082  -          -       
 signoff-3  sign-off       45002d7   +0.702   0.000   +0.082  1          573     958,368      signoff-3
 signoff-4  sign-off       722c6eb   +0.702   0.000   +0.082  1          0       958,368      release-1.0
 release    release bars   722c6eb   +0.702   0.000   +0.082  1          0       958,368      release-1.0
+antenna-1  antenna decks  722c6eb   -        -       -       -          0       -            closure-antenna
+timing-1   slack only     tree*     +0.348   0.000   +0.084  -          -       -            closure-ports
+timing-2   slack only     tree*     +0.489   0.000   +0.068  -          -       -            closure-ports
+timing-3   slack only     tree*     +0.489   0.000   +0.073  -          -       -            closure-ports
+timing-4   slack only     tree*     +0.489   0.000   +0.100  -          -       -            closure-ports
+mut-3      mutants        3449ae2   -        -       -       -          -       -            closure-mutant17
+route-3    routed (flow)  7f9b587   +0.419   0.000   +0.220  1          0       987,495      closure-ports
+timing-5   slack only     7f9b587   +0.489   0.000   +0.085  -          -       -            closure-ports
+antenna-2  antenna decks  7f9b587   -        -       -       -          0       -            closure-antenna
+signoff-5  sign-off       1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
+release    release bars   1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
 ========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
-``evaporite_core``. Synthesis area counts pads and SRAMs; placed area counts
+``evaporite_core``. timing-1 to timing-4 ran on uncommitted trees between
+``d34f269`` and ``7f9b587``, each with the change its record names. Synthesis area counts pads and SRAMs; placed area counts
 standard cells only, and units-1's area is that of its report-only synthesis.
 Overflow is the global route's, in tracks. DRC is the router's markers for
 the routed runs and the kit's rule-deck markers for the sign-off runs. Hold of
 the sign-off runs is at the fast corner, and of the flow's runs at the slow
 corner after repair. signoff-2 ran only the slack and electrical checks.
-signoff-4 is release 1.0's whole run from a clean checkout, and ``release``
-the ``--release`` run on the same build.
+signoff-4 is release 1.0's whole run from a clean checkout, and the first
+``release`` row the ``--release`` run on the same build; signoff-5 and the
+second ``release`` row are release 1.1's. For antenna-1 and antenna-2 the DRC
+column gives the markers of the two antenna decks on the GDS. From timing-1
+on, setup and hold count the bond pads on the ports.
 Records of the closure of each class that signoff-1 failed are
 closure-outline, closure-slits, closure-feeds, closure-fill, closure-floorplan
 and closure-tests.
