@@ -81,7 +81,7 @@ power, workload                 48.1 mW at the typical corner (47.2 mW)
 static IR drop                  0.34% (4.0 mV) at 1 x, 0.42% at 1.25 x (scaled)
 clock                           slew 91 ps, skew 0.993 ns (0.739), latency up to
                                 4.13 ns (2.96); SPI port registers within
-                                0.20 ns of their mean (0.53)
+                                0.12 ns of their mean (0.53)
 DRC, LVS, antennas, routing     0 markers counted, clean, none, pass
 coverage, mutants               99.5% lines, 99.0% branches; 29 of 30 (control
                                 20 of 20)
