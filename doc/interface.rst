@@ -261,7 +261,8 @@ Address Name                Access Reset        Fields
 0x02    ``STATUS``          RW1C   0            see below
 0x03    ``IRQ_ENABLE``      RW     0            [8:0] enables ``STATUS[8:0]``
 0x04    ``COMMIT``          WO/RO  0            write bit 0 = 1 to request; reads ``[0]`` pending
-0x05    ``BIST_START``      WO     0            write bit 0 = 1 to start memory BIST
+0x05    ``BIST_START``      RW     0            write bit 0 = 1 to start memory BIST, bit 1 ``BACKGROUND`` with it;
+                                                reads ``[1]`` ``BACKGROUND`` of the last accepted start, ``[0]`` 0
 0x08    ``SUB_LEN``         RW S   3750         [12:0] sub-sum length in pairs; below 500 acts as 500
 0x09    ``AVG_M``           RW S   1            [7:0] maps per average; 0 acts as 1
 0x0A    ``SHIFTS``          RW S   0            [2:0] ``SUB_SHIFT``, [11:8] ``PWR_SHIFT``, [20:16] ``OUT_SHIFT``
@@ -384,15 +385,37 @@ and then runs March C- on all seven memories at once. ``STATUS.BIST_BUSY`` is
 high while it runs (about 5,200 core cycles). At the end ``BIST_DONE`` is set,
 and ``BIST_FAIL`` and ``BIST_FAIL_MAP`` give the result. ``SOFT_RESET`` stays
 set, and cannot be cleared while BIST runs; the host clears it after reading the
-result. A ``BIST_START`` while BIST runs is ignored. See `Test procedure`_.
+result. A ``BIST_START`` while BIST runs is ignored, its bit 1 included. See
+`Test procedure`_.
+
+Bit 1 of the write that starts BIST selects the data background of that run
+and is kept as ``BIST_START.BACKGROUND``:
+
+=========== ========================================================================
+BACKGROUND  Data written and expected
+=========== ========================================================================
+0           solid: every bit of a word is the March element's value
+1           checkerboard: the odd bits of every word are inverted (a written 0 is
+            ``0xAAAA_AAAA`` in a 32-bit word and ``0xAAAA_AAAA_AAAA_AAAA`` in a 64-bit word)
+=========== ========================================================================
+
+``BACKGROUND`` is loaded only when a start is accepted and is cleared only by
+``rst_n``: neither ``SOFT_RESET``, a write to ``CTRL`` nor a ``BIST_START``
+during a run changes it. ``BIST_FAIL_MAP`` has the same meaning with either
+background. A ``rst_n`` during a run stops it and clears ``BACKGROUND``,
+``STATUS`` and ``BIST_FAIL_MAP``; the memories keep part of the run's data.
 
 Test procedure
 ~~~~~~~~~~~~~~
 
-1. Write ``BIST_START`` = 1.
+1. Write ``BIST_START`` = 1 (solid background).
 2. Poll ``STATUS`` until ``BIST_BUSY`` is 0 and ``BIST_DONE`` is 1.
 3. Read ``BIST_FAIL`` and ``BIST_FAIL_MAP``; all zero is a pass.
-4. Clear ``STATUS.BIST_DONE`` and ``CTRL.SOFT_RESET``.
+4. Clear ``STATUS.BIST_DONE``.
+5. Write ``BIST_START`` = 3 (checkerboard) and repeat steps 2 to 4.
+6. Clear ``CTRL.SOFT_RESET``.
+
+The memories pass only when both runs give an all-zero ``BIST_FAIL_MAP``.
 
 Resets
 ------
@@ -444,6 +467,8 @@ Requests that meet
 - ``BIST_START`` in mid-traffic: soft reset is set first, the datapath stops and
   frees the memories, and BIST starts 16 core cycles later. A frame being sent
   is cut off. SPI carries on.
+- ``BIST_START`` while BIST runs: ignored, ``BACKGROUND`` included, so the
+  running background and the one read back stay those of the accepted start.
 - ``SOFT_RESET`` written during an SPI frame does not affect that frame.
 - ``spi_cs_n`` rising near the last ``spi_sck`` edge: see `SPI`_.
 - Soft reset of the sample FIFO with ``smp_clk`` stopped completes (see

@@ -299,6 +299,36 @@ cycle on each side of each ``A_BIST_EN`` edge, and the wrappers assert the rule
 in simulation (review finding R6). The netlist BIST run checks it again with
 a monitor at every macro's pins.
 
+Memory BIST
+~~~~~~~~~~~
+
+The BIST engine (``mbist``) runs March C- on all seven macros at once:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), one operation
+a cycle over the 512 words. Every read is compared two cycles later, when the
+wrapper's read register holds the word, and a mismatch sets that macro's bit in
+``BIST_FAIL_MAP`` (bit 0 ``u_dly_ram``, 1 and 2 ``u_sub_ram0`` and
+``u_sub_ram1``, 3 to 6 ``u_map_ram0`` to ``u_map_ram3``).
+
+The run has two data backgrounds. With the background select at 0 every bit of
+a word is written and expected as the March element's value (solid). With it
+at 1 the odd bits of every word are inverted in every write and every expected
+read (checkerboard), so a written 0 is ``0xAAAA_AAAA`` in a 32-bit word. Solid
+backgrounds find stuck-at, transition and address faults; the checkerboard adds
+faults that couple two neighbouring bits of one word, which solid data never
+tells apart because both bits always hold the same value. The engine inverts
+the odd bits of its write data after ``write_bit`` and the odd bits of each read
+register ahead of the compare, so both backgrounds share one compare per macro.
+
+The select is bit 1 of a ``BIST_START`` write and is loaded only in the cycle in
+which a start is accepted (``bist_request``). A ``BIST_START`` written while BIST
+runs is ignored, select included, so the select is constant through a run and
+reads back as ``BIST_START[1]``. A start raises the soft reset, so the select is
+cleared only by ``rst_n``. A ``rst_n`` during a run clears the select, the
+engine, ``BIST_FAIL_MAP`` and ``SOFT_RESET`` is set again; the macros may then
+hold any mix of the run's data, which the next run overwrites from its first
+element. The host runs BIST once with each background (interface document,
+Test procedure).
+
 Sizes and budgets
 -----------------
 
@@ -460,7 +490,9 @@ over 50 um (the kit's rule TM2.bR). The specification allows 2% static drop per
 rail at 1.25 times the workload's power, so we hold the drop at the workload's
 own power to 1.6%.
 
-Every flop is a scan flop (``sg13g2_sdfrbp``) in one of three chains from
+Every flop is a scan flop (``sg13g2_sdfrbp``), or in release 1.2 a spare
+``sg13g2_dfrbp_1`` behind a spare ``sg13g2_mux2_2`` on ``scan_en`` for the
+background select, in one of three chains from
 ``scan_in[2:0]`` to ``scan_out[2:0]``, stitched by location after a first
 placement, ordered by clock domain, with a lock-up latch where a chain changes
 clock tree, and never ending on a synchronizer's first stage. Clock gates are
