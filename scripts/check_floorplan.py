@@ -826,11 +826,32 @@ def main():
               + (f", {len(incomplete)} not holding SPARE_CELLS {sorted(incomplete, key=int)[:4]}"
                  if incomplete else ""))
 
+        # Only groups that still hold a free cell of every kind count for the reach. A spare is free while its inputs
+        # are on its group's tie nets and its outputs drive nothing.
+        spare_pins = {}
+        for net, members in layout.connections.items():
+            for inst, pin in members:
+                if SPARE.match(inst):
+                    spare_pins[(inst, pin)] = net
+
+        def free(name):
+            tie = re.compile(rf"spare_{SPARE.match(name).group(1)}_low\d+$")
+            for pin, direction in library.directions.get(master_of[name], {}).items():
+                net = spare_pins.get((name, pin))
+                if direction == "INPUT" and (net is None or not tie.match(net)):
+                    return False
+                if direction == "OUTPUT" and net is not None \
+                        and any(inst != name for inst, _ in layout.connections[net]):
+                    return False
+            return True
+
         def centre(name):
             box = boxes[name]
             return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         places = []
         for group, members in groups.items():
+            if not set(wanted) <= {master_of[name] for name in members if "_tie" not in name and free(name)}:
+                continue
             points = [centre(name) for name in members]
             places.append((sum(point[0] for point in points) / len(points),
                            sum(point[1] for point in points) / len(points)))
@@ -851,7 +872,8 @@ def main():
                 worst, worst_name = nearest, name
         check("final/spare_distance", bool(places) and not far,
               f"farthest cell {worst:.1f} um from a spare group ({worst_name}), limit {SPARE_REACH:.0f} um, "
-              f"{len(far)} cells beyond it {far[:3]}", figure=True)
+              f"{len(far)} cells beyond it {far[:3]}, on the {len(places)} of {len(groups)} groups with a free cell "
+              f"of every kind", figure=True)
         spare_area = sum(area(name) for name in spare_cells)
         other_area = sum(area(name) for name in others)
         share = spare_area / other_area if other_area else 0.0
@@ -999,8 +1021,22 @@ def main():
                     loads.append((inst, pin, inverted))
         return loads
 
+    # A plain flop behind a mux whose select is on scan_en is one scan element, entered at the mux's A1.
+    scan_enable = pin_net.get(("u_pad_scan_en", "p2c"))
+
+    def pair_flop(inst, pin):
+        if pin != "A1" or not re.match(r"sg13g2_mux2_", master_of.get(inst, "")):
+            return None
+        select = [load for load in loads_through(scan_enable) if load[:2] == (inst, "S")]
+        loads = [load for load in loads_through(pin_net.get((inst, "X")))
+                 if re.match(r"sg13g2_dfrbp_", master_of.get(load[0], "")) and load[1] == "D"]
+        if select != [(inst, "S", 0)] or len(loads) != 1 or loads[0][2]:
+            return None
+        return loads[0][0]
+
     chains = int(settings["SCAN_CHAINS"])
     seen = set()
+    pairs = set()
     lengths = []
     for chain in range(chains):
         net = pin_net.get((f"u_pad_scan_in_{chain}", "p2c"))
@@ -1009,9 +1045,9 @@ def main():
         ended = False
         previous = None
         while net is not None and len(members) <= len(flops):
-            loads = [(inst, pin, inverted) for inst, pin, inverted in loads_through(net)
+            loads = [(pair_flop(inst, pin) or inst, pin, inverted) for inst, pin, inverted in loads_through(net)
                      if (pin == "SCD" and inst in flops) or (pin == "D" and inst.startswith("scan_lockup_"))
-                     or inst == f"scan_out_gate_{chain}"]
+                     or inst == f"scan_out_gate_{chain}" or pair_flop(inst, pin)]
             if len(loads) != 1:
                 check(f"scan/{chain}/connected", False, f"net {net} has {len(loads)} chain loads")
                 break
@@ -1031,6 +1067,8 @@ def main():
             else:
                 members.append(inst)
                 previous = inst
+                if inst not in flops:
+                    pairs.add(inst)
             net = pin_net.get((inst, "Q"))
         check(f"scan/{chain}/connected", ended, f"scan_in[{chain}] to scan_out[{chain}] through {len(members)} flops "
               f"and {lockups} lock-up latches")
@@ -1039,7 +1077,8 @@ def main():
             check(f"scan/{chain}/end", not re.search(r"\.stage1(\[|\$|$)", last), f"ends on {last}")
         seen.update(members)
         lengths.append(len(members))
-    check("scan/all_flops", seen == flops, f"{len(seen)} of {len(flops)} scan flops on a chain")
+    check("scan/all_flops", seen - pairs == flops, f"{len(seen - pairs)} of {len(flops)} scan flops on a chain, "
+          f"and {len(pairs)} spare pairs")
     check("scan/balanced", lengths and max(lengths) - min(lengths) <= 1, f"chain lengths {lengths}")
 
     # anything that could not be read fails the check rather than shrinking it

@@ -16,6 +16,8 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfrbp_\d+$")
 LOCKUP = re.compile(r"sg13g2_dllrq_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$|assign$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+PLAIN_FLOP = re.compile(r"sg13g2_dfrbp_\d+$")
+MUX = re.compile(r"sg13g2_mux2_\d+$")
 
 # tester timing in shift: 40 ns cycles, inputs driven 5 ns after the rising edge, outputs strobed 10 ns before the next
 PERIOD_NS = 40
@@ -77,9 +79,26 @@ def clock_phase(netlist, net, what, test_mode):
             raise Broken(f"clock of {what} comes from {cell} {name}, not from core_clk")
 
 
+def pair_scan_input(netlist, flop, scan_enable):
+    """Scan input of a plain flop that takes part in a chain through a mux in front of its D: the mux's A1,
+    with the mux selecting it while scan_en is high."""
+    data, inverted = source(netlist, netlist.net(flop, "D"))
+    mux = netlist.driver.get(data, (None, None))[0]
+    if mux is None or not MUX.match(netlist.cell(mux)) or inverted:
+        raise Broken(f"spare pair at {flop}: D is not driven by a mux2 without inversion")
+    select = netlist.net(mux, "S")
+    if source(netlist, select) != (scan_enable, 0):
+        raise Broken(f"spare pair at {flop}: select of {mux} is on {select}, not on scan_en")
+    scan_input = netlist.net(mux, "A1")
+    if scan_input is None:
+        raise Broken(f"spare pair at {flop}: A1 of {mux} is open")
+    return scan_input
+
+
 def trace(netlist, chain):
     """Elements of one chain from scan_in to scan_out, and whether the chain inverts."""
     test_mode = pad_net(netlist, "u_pad_test_mode", "p2c")
+    scan_enable = pad_net(netlist, "u_pad_scan_en", "p2c")
     net = pad_net(netlist, f"u_pad_scan_out_{chain}", "c2p")
     elements = []
     inverted = 0
@@ -112,6 +131,11 @@ def trace(netlist, chain):
             phase = clock_phase(netlist, netlist.net(name, "CLK"), name, test_mode)
             elements.append(("flop", name, phase))
             net = netlist.net(name, "SCD")
+        elif PLAIN_FLOP.match(cell) and pin in ("Q", "Q_N"):
+            inverted ^= pin == "Q_N"
+            net = pair_scan_input(netlist, name, scan_enable)
+            phase = clock_phase(netlist, netlist.net(name, "CLK"), name, test_mode)
+            elements.append(("pair", name, phase))
         elif LOCKUP.match(cell):
             phase = clock_phase(netlist, netlist.net(name, "GATE_N"), name, test_mode)
             elements.append(("latch", name, phase))
@@ -125,13 +149,14 @@ def trace(netlist, chain):
 def shift_latency(elements):
     """Cycles from driving scan_in to strobing the same bit at scan_out.
 
-    A flop takes data at its first active edge after the data arrives; a lock-up latch passes it while open, else
-    at its opening edge. Phase 0 elements are active at the rising edge of core_clk (latches open while it is low).
+    A flop, or a spare pair, takes data at its first active edge after the data arrives; a lock-up latch passes it
+    while open, else at its opening edge. Phase 0 elements are active at the rising edge of core_clk (latches open
+    while it is low).
     """
     epsilon = Fraction(1, 1000)
     time = DRIVE
     for kind, _, phase in elements:
-        if kind == "flop":
+        if kind in ("flop", "pair"):
             edge = Fraction(phase, 2)
             cycles = (time - edge) // 1 + 1
             time = cycles + edge + epsilon
@@ -158,7 +183,8 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="?", help="layout netlist (default: the latest stage's)")
-    parser.add_argument("--chains", default=os.path.join(gate_netlist.FLOW_DIR, "scan", "chains.txt"),
+    parser.add_argument("--chains", default=os.environ.get("SCAN_CHAIN_REPORT") or
+                        os.path.join(gate_netlist.FLOW_DIR, "scan", "chains.txt"),
                         help="chain report of the scan stage")
     parser.add_argument("--out", default=os.path.join(gate_netlist.BUILD, "scan_flush"))
     parser.add_argument("--seed", type=int, default=1)
@@ -186,12 +212,14 @@ def main():
             if chain in report:
                 latencies[chain] = report[chain][0]
             continue
-        flops = sum(kind == "flop" for kind, _, _ in elements)
+        flops = sum(kind != "latch" for kind, _, _ in elements)
+        pairs = [name for kind, name, _ in elements if kind == "pair"]
         latches = len(elements) - flops
-        falling = sum(kind == "flop" and phase for kind, _, phase in elements)
+        falling = sum(kind != "latch" and phase for kind, _, phase in elements)
         latency = shift_latency(elements)
-        chained += flops
-        print(f"chain {chain}: {flops} flops ({falling} on the falling edge), {latches} lock-up latches, "
+        chained += flops - len(pairs)
+        spliced = f", spare pairs {' '.join(pairs)}" if pairs else ""
+        print(f"chain {chain}: {flops} flops ({falling} on the falling edge{spliced}), {latches} lock-up latches, "
               f"{'inverting, ' if inverted else ''}shift latency {latency} cycles")
         if report.get(chain) != (flops, latches):
             problems.append(f"chain {chain}: traced {flops} flops and {latches} lock-ups, "

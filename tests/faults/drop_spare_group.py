@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Deliberate test fault: a copy of a routed DEF without the spare group nearest the die's centre, which
-scripts/spare_list.py must fail on the reach of the spare-cell rule."""
+"""Deliberate test fault: a copy of a routed DEF without the spare groups within 250 um of the die's centre, which
+scripts/spare_list.py must fail on the reach of the spare-cell rule. One group alone is not enough, since at some
+places its neighbours still reach every cell."""
 
+import math
 import re
 import sys
 from collections import defaultdict
@@ -18,9 +20,14 @@ for found in pattern.finditer(content):
     places[found.group(1)].append((int(found.group(2)), int(found.group(3))))
 if not places:
     sys.exit(f"no spare cell in {source}")
-group = min(places, key=lambda name: min((x - middle[0]) ** 2 + (y - middle[1]) ** 2 for x, y in places[name]))
-content, removed = re.subn(rf"^\s*- spare_{group}_\S+ \S+ \+ \w+ \( -?\d+ -?\d+ \) \S+ ;\n", "", content, flags=re.M)
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", content).group(1))
+groups = sorted((name for name, points in places.items()
+                 if math.dist(middle, [sum(axis) / len(points) for axis in zip(*points)]) < 250 * units), key=int)
+if not groups:
+    sys.exit(f"no spare group within 250 um of the centre of {source}")
+content, removed = re.subn(rf"^\s*- spare_({'|'.join(groups)})_\S+ \S+ \+ \w+ \( -?\d+ -?\d+ \) \S+ ;\n", "", content,
+                          flags=re.M)
 
 with open(target, "w") as out:
     out.write(content)
-print(f"damaged: spare group {group} ({removed} cells) taken out of {target}")
+print(f"damaged: spare groups {' '.join(groups)} ({removed} cells) taken out of {target}")
