@@ -60,6 +60,9 @@ layout_stage = mkdir -p $(S)/$(1); status=0; $(2) $(PNR_RUN) -log $(S)/$(1)/$(1)
   if grep -E "$(PNR_FATAL)" $(S)/$(1)/$(1).log; then echo "$(1): stopped on the lines above"; exit 1; fi; \
   if [ $$status != 0 ]; then tail -20 $(S)/$(1)/$(1).log; exit $$status; fi
 
+# release 1.2's ECO on release 1.1's routed layout, which the GDS and the checks after it take
+include mk/eco.mk
+
 .PHONY: all flow synth floorplan place scan timing cts grt route final equiv early check-floorplan check-floorplan-fault \
   picture picture-final clean FORCE
 all: flow
@@ -130,21 +133,21 @@ $(S)/route/route.odb: $(S)/route/inputs.sha
 	cat $(S)/route/summary.txt
 route: $(S)/route/route.odb
 
-# GDS with the kit's cells, seal ring and metal fill, and the DEF beside it
-$(S)/final/inputs.sha: $(S)/route/route.odb FORCE
-	@$(STAMP) $@ $(S)/route/route.def $(S)/floorplan/geometry.tcl scripts/merge_gds.py $(SETTINGS)
+# GDS with the kit's cells, seal ring and metal fill, and the DEF beside it, from the ECO's routed layout
+$(S)/final/inputs.sha: $(ROUTED_DB) FORCE
+	@$(STAMP) $@ $(ROUTED_DEF) $(LAYOUT_BASE)/floorplan/geometry.tcl scripts/merge_gds.py $(SETTINGS)
 $(S)/final/evaporite.gds: $(S)/final/inputs.sha
 	mkdir -p $(S)/final
-	cp $(S)/route/route.def $(S)/final/evaporite.def
+	cp $(ROUTED_DEF) $(S)/final/evaporite.def
 	$(PYTHON_KLAYOUT) scripts/merge_gds.py $(S)/final/evaporite.def $(foreach lef,$(LEF_FILES),--lef $(lef)) \
-	  $(foreach gds,$(GDS_FILES),--gds $(gds)) --map $(PLATFORM)/sg13g2.map --geometry $(S)/floorplan/geometry.tcl \
+	  $(foreach gds,$(GDS_FILES),--gds $(gds)) --map $(PLATFORM)/sg13g2.map --geometry $(LAYOUT_BASE)/floorplan/geometry.tcl \
 	  --out $@ > $(S)/final/merge.log 2>&1 || (tail -20 $(S)/final/merge.log; exit 1)
 	tail -5 $(S)/final/merge.log
 final: $(S)/final/evaporite.gds
 
 # routed layout against its own targets, and the same check on a damaged copy
-FINAL_CHECK = $(PYTHON_KLAYOUT) scripts/check_floorplan.py --final --geometry $(S)/floorplan/geometry.tcl \
-  --spares $(S)/grt/spares.txt $(foreach lef,$(LEF_FILES),--lef $(lef))
+FINAL_CHECK = $(PYTHON_KLAYOUT) scripts/check_floorplan.py --final --geometry $(LAYOUT_BASE)/floorplan/geometry.tcl \
+  --spares $(LAYOUT_BASE)/grt/spares.txt $(foreach lef,$(LEF_FILES),--lef $(lef))
 .PHONY: check-final check-final-fault signoff
 check-final: $(S)/final/evaporite.gds
 	$(FINAL_CHECK) $(S)/final/evaporite.def --gds $(S)/final/evaporite.gds
@@ -162,7 +165,7 @@ check-final-fault: $(S)/final/evaporite.gds
 SIGNOFF_OUT ?= build/signoff/evaporite
 SIGNOFF_FLAGS ?=
 ANTENNA_LOG = $(S)/antenna.log
-signoff: $(S)/final/evaporite.gds
+signoff: $(S)/final/evaporite.gds $(S)/synth/synth.v
 	failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
 	( $(MAKE) antenna-gds > $(ANTENNA_LOG) 2>&1 ) & antenna=$$!; \
@@ -173,8 +176,14 @@ signoff: $(S)/final/evaporite.gds
 	$(MAKE) check-bond-pad || failed="$$failed check-bond-pad"; \
 	$(MAKE) check-final || failed="$$failed check-final"; \
 	$(MAKE) check-final-fault || failed="$$failed check-final-fault"; \
-	$(MAKE) gate GATE_NETLIST=$(S)/route/route.v || failed="$$failed gate"; \
-	$(MAKE) gate-faults GATE_NETLIST=$(S)/route/route.v || failed="$$failed gate-faults"; \
+	$(MAKE) eco-timing || failed="$$failed eco-timing"; \
+	$(MAKE) spares-used-fault || failed="$$failed spares-used-fault"; \
+	$(MAKE) scan-pair-fault || failed="$$failed scan-pair-fault"; \
+	$(MAKE) gate GATE_NETLIST=$(ECO_DIR)/eco.v SCAN_CHAIN_REPORT=$(ECO_DIR)/chains.txt || failed="$$failed gate"; \
+	$(MAKE) gate-faults GATE_NETLIST=$(ECO_DIR)/eco.v SCAN_CHAIN_REPORT=$(ECO_DIR)/chains.txt || failed="$$failed gate-faults"; \
+	$(MAKE) gate-pair-fault GATE_NETLIST=$(ECO_DIR)/eco.v SCAN_CHAIN_REPORT=$(ECO_DIR)/chains.txt \
+	  || failed="$$failed gate-pair-fault"; \
+	$(MAKE) bist-bridge-netlist GATE_NETLIST=$(ECO_DIR)/eco.v || failed="$$failed bist-bridge-netlist"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: all passed"
 
 # equivalence of the placed netlist with the RTL, in functional mode
@@ -221,11 +230,14 @@ clean:
 
 FORCE:
 
-# gate-level checks on a layout netlist: GATE_NETLIST, else the newest build/flow/STAGE/*.v past synthesis
+# gate-level checks on a layout netlist: GATE_NETLIST, else the newest build/flow/STAGE/*.v past synthesis, with the
+# scan stage's chain report or SCAN_CHAIN_REPORT
 GATE_DIR ?= build/gate
 GATE_NETLIST ?=
+SCAN_CHAIN_REPORT ?=
+export SCAN_CHAIN_REPORT
 
-.PHONY: gate gate-faults scan-flush reset-x bist-netlist
+.PHONY: gate gate-faults gate-pair-fault scan-flush reset-x bist-netlist
 gate: scan-flush reset-x bist-netlist
 
 scan-flush:
@@ -252,6 +264,11 @@ gate-faults:
 	$(call gate_fault,drop_frame_reset,reset_x,'^X at .* \(in reset\):.* wf_frame')
 	$(call gate_fault,stuck_sram_output,bist_netlist,'^BIST FAIL: BIST_FAIL_MAP 0b0100000')
 	$(call gate_fault,bist_men_on_edge,bist_netlist,'^BIST QUIET FAIL: .*u_map_ram1.* 0 cycles after A_BIST_EN went 1' '^BIST QUIET FAIL: .*u_map_ram1.* before A_BIST_EN went 0' '^BIST FAIL: quiet cycles around A_BIST_EN')
+	$(call gate_fault,bridge_sram_output,bist_netlist,'^BIST BACKGROUND solid: PASS' '^BIST BACKGROUND checkerboard: FAIL \(BIST_FAIL_MAP 0b0010000\)' '^BIST FAIL: BIST_FAIL_MAP 0b0010000 with the checkerboard background')
+
+# the scan flush on a routed netlist whose spare scan pair has its multiplexer select moved to a tie net
+gate-pair-fault:
+	$(call gate_fault,break_scan_pair,scan_flush,'^  spare pair at .* not on scan_en' '^CHAIN [0-9] spi_cs_n=1 .*seen never')
 
 # Targets outside the flow. They are kept out of the Makefile so that editing them redoes no layout stage.
-include mk/handoff.mk mk/reports.mk mk/antenna.mk
+include mk/handoff.mk mk/reports.mk mk/antenna.mk mk/bist.mk

@@ -12,7 +12,7 @@ foreach lef $::env(LEF_FILES) {
 foreach lib $::env(CORNER_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/route/route.odb
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$::env(BUILD_DIR)/route/route.odb"}]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(RC_SETTINGS)
@@ -219,7 +219,7 @@ proc skew_text {skew} {
 
 set stream [open $report w]
 puts $stream "Clock latency and skew by sink group, corner $corner, functional mode"
-puts $stream "database  $::env(BUILD_DIR)/route/route.odb"
+puts $stream "database  [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$::env(BUILD_DIR)/route/route.odb"}]"
 puts $stream "parasitics $parasitics"
 puts $stream ""
 puts $stream "Latency is the nominal delay from the clock's source to the sink's clock pin (ns, derates off)."

@@ -7,7 +7,7 @@ foreach lef $::env(LEF_FILES) {
 foreach lib $::env(CORNER_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/route/route.odb
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$::env(BUILD_DIR)/route/route.odb"}]
 set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC)
 extract_routed

@@ -10,7 +10,7 @@ foreach lef $::env(LEF_FILES) {
 foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/route/route.odb
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$::env(BUILD_DIR)/route/route.odb"}]
 set block [ord::get_db_block]
 
 # The committed views carry a line of the project's own in place of the writer's first line, so that they
@@ -114,9 +114,26 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 
+# the net behind buffers and inverters, and whether it arrives inverted
+proc behind_buffers {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set inst [[net_driver $net] getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $cell]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^sg13g2_(buf|dlygate4sd\d)_} $cell]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $net $inverted]
+}
+
 # Repair may have resized the scan flops and latches, so any drive strength counts.
 set scan_family [regsub {_\d+$} $::env(SCAN_CELL) ""]
 set lockup_family [regsub {_\d+$} $::env(LOCKUP_CELL) ""]
+set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set stream [open $folder/scan_chains.txt w]
 puts $stream [format "%-5s %-5s %-7s %-16s %s" chain place kind cell instance]
 set problems {}
@@ -142,6 +159,22 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
       if {[[$driver getMTerm] getName] eq "Q_N"} { set inverted [expr {!$inverted}] }
       lappend elements [list flop $cell [string map {\\ ""} [$inst getName]]]
       set net [[$inst findITerm SCD] getNet]
+    } elseif {[string match sg13g2_dfrbp_* $cell]} {
+      # A plain flop is a scan element only behind a mux that selects its A1 while scan_en is high.
+      set name [$inst getName]
+      if {[[$driver getMTerm] getName] eq "Q_N"} { set inverted [expr {!$inverted}] }
+      lassign [behind_buffers [[$inst findITerm D] getNet]] data data_inverted
+      set mux [expr {$data eq "NULL" ? "NULL" : [[net_driver $data] getInst]}]
+      if {$mux eq "NULL" || ![string match sg13g2_mux2_* [[$mux getMaster] getName]] || $data_inverted} {
+        stage_error "scan chain $chain: spare pair at $name has no mux2 driving its D"
+      }
+      set select [[$mux findITerm S] getNet]
+      if {$select eq "NULL" || [behind_buffers $select] ne [list $scan_enable 0]} {
+        stage_error "scan chain $chain: spare pair at $name has the select of [$mux getName] on\
+          [expr {$select eq "NULL" ? "no net" : [$select getName]}], not on scan_en"
+      }
+      lappend elements [list pair $cell [string map {\\ ""} $name]]
+      set net [[$mux findITerm A1] getNet]
     } elseif {[string match ${lockup_family}_* $cell]} {
       lappend elements [list lock-up $cell [string map {\\ ""} [$inst getName]]]
       set net [[$inst findITerm D] getNet]
@@ -157,12 +190,12 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set place 0
   foreach element $elements {
     lassign $element kind cell name
-    if {$kind eq "flop"} { incr flops }
+    if {$kind ne "lock-up"} { incr flops }
     puts $stream [format "%-5d %-5d %-7s %-16s %s" $chain $place $kind $cell $name]
     incr place
   }
   set lockups [expr {[llength $elements] - $flops}]
-  set flop_names [lmap element $elements { if {[lindex $element 0] ne "flop"} continue; lindex $element 2 }]
+  set flop_names [lmap element $elements { if {[lindex $element 0] eq "lock-up"} continue; lindex $element 2 }]
   set traced [list $flops $lockups [lindex $flop_names 0] [lindex $flop_names end]]
   puts "scan chain $chain: $flops flops, $lockups lock-up latches[expr {$inverted ? ", inverting" : ""}]"
   if {![dict exists $expected $chain] || [dict get $expected $chain] ne $traced} {

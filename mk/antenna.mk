@@ -50,7 +50,7 @@ antenna-gds:
 antenna-gds-fault:
 	mkdir -p $(ANTENNA_DIR)/fault
 	$(PYTHON_KLAYOUT) tests/faults/long_pad_antenna.py $(ANTENNA_GDS) $(ANTENNA_DEF) $(ANTENNA_DIR)/fault/evaporite.gds \
-	  --geometry $(S)/floorplan/geometry.tcl --pad $(ANTENNA_FAULT_PAD)
+	  --geometry $(LAYOUT_BASE)/floorplan/geometry.tcl --pad $(ANTENNA_FAULT_PAD)
 	if $(MAKE) --no-print-directory antenna-gds ANTENNA_GDS=$(ANTENNA_DIR)/fault/evaporite.gds \
 	  ANTENNA_DIR=$(ANTENNA_DIR)/fault > $(ANTENNA_DIR)/fault/antenna.log 2>&1; then \
 	  echo "antenna-gds passed a long antenna on $(ANTENNA_FAULT_PAD)"; exit 1; fi

@@ -31,7 +31,8 @@ view_session = mkdir -p $(V)/logs; status=0; $(2) $(PNR_RUN) -log $(V)/logs/$(1)
   if grep -E "$(PNR_FATAL)" $(V)/logs/$(1).log; then echo "views $(1): stopped on the lines above"; exit 1; fi; \
   if [ $$status != 0 ]; then tail -20 $(V)/logs/$(1).log; exit $$status; fi
 
-.PHONY: views update-views spares spares-fault scan-order-fault pad-map check-pad-map check-pad-map-fault
+.PHONY: views update-views spares spares-fault spares-used-fault scan-order-fault scan-pair-fault pad-map check-pad-map \
+  check-pad-map-fault
 views: $(V)/MANIFEST.txt
 update-views: views
 	for view in $(SMALL_VIEWS); do mkdir -p $(COMMITTED_VIEWS)/$$(dirname $$view); \
@@ -40,7 +41,7 @@ update-views: views
 # The views take the layout as build/flow holds it and never run the flow: a content stamp of the routed
 # layout stands for it as their input.
 $(V)/layout.sha: FORCE
-	@$(STAMP) $@ $(S)/route/route.odb $(S)/final/evaporite.def $(S)/final/evaporite.gds $(S)/scan/chains.txt
+	@$(STAMP) $@ $(ROUTED_DB) $(S)/final/evaporite.def $(S)/final/evaporite.gds $(ECO_DIR)/chains.txt
 
 $(V)/MANIFEST.txt: $(VIEW_FILES) scripts/views.py
 	$(PYTHON) scripts/views.py manifest $(VIEW_FILES) $(V)/spares.txt $(V)/verilog/physical_cells.txt \
@@ -60,7 +61,7 @@ $(V)/lef/evaporite.lef $(V)/verilog/evaporite.v $(V)/verilog/evaporite_physical.
 
 # scan chain order, traced in the routed database and held to the scan stage's chain report
 $(V)/scan_chains.txt: $(V)/layout.sha flow/views.tcl flow/common.tcl
-	$(call view_session,chains,VIEW_STEP=chains VIEW_LIB_FILES="$(LIB_FILES)" VIEW_CHAIN_REPORT=$(S)/scan/chains.txt)
+	$(call view_session,chains,VIEW_STEP=chains VIEW_LIB_FILES="$(LIB_FILES)" VIEW_CHAIN_REPORT=$(ECO_DIR)/chains.txt)
 	grep "^scan chain" $(V)/logs/chains.log
 
 # each mode's constraints as used for sign-off, and the functional ones without the driving cell for the models
@@ -106,18 +107,46 @@ spares-fault:
 	if $(SPARE_LIST) $(V)/fault/spares.def --out $(V)/fault/spares.csv; then \
 	  echo "spare_list passed a layout without a spare group"; exit 1; else echo "spare_list failed it, as it should"; fi
 
+# the spare rule on a layout in which one cell of the central group is used: spare_list must list it as used and fail
+# the reach, and the final check must fail the spare distance
+spares-used-fault:
+	mkdir -p $(V)/fault
+	$(PYTHON) tests/faults/use_spare_cell.py $(S)/final/evaporite.def $(V)/fault/spares_used.def
+	if $(SPARE_LIST) $(V)/fault/spares_used.def --out $(V)/fault/spares_used.csv > $(V)/fault/spares_used.txt; then \
+	  cat $(V)/fault/spares_used.txt; echo "spare_list passed a layout with a used cell in the central group"; exit 1; fi
+	grep "^FAIL  farthest logic cell" $(V)/fault/spares_used.txt
+	for cell in $$(cat $(V)/fault/spares_used.def.used); do \
+	  grep -E "^[0-9]+,$$cell,.*,used" $(V)/fault/spares_used.csv; done
+	$(FINAL_CHECK) $(V)/fault/spares_used.def > $(V)/fault/spares_used_final.txt || true
+	$(PYTHON) tests/faults/expect_failures.py $(V)/fault/spares_used_final.txt $(V)/fault/spares_used.def.expected
+
 # the scan order check on a chain report with a wrong count
 scan-order-fault:
 	mkdir -p $(V)/fault
-	sed -E '2s/^( *[0-9]+ +)([0-9]+)/\1999/' $(S)/scan/chains.txt > $(V)/fault/chains.txt
+	sed -E '2s/^( *[0-9]+ +)([0-9]+)/\1999/' $(ECO_DIR)/chains.txt > $(V)/fault/chains.txt
 	if ( $(call view_session,chains_fault,VIEW_STEP=chains VIEW_LIB_FILES="$(LIB_FILES)" \
 	  VIEW_CHAIN_REPORT=$(V)/fault/chains.txt VIEWS_DIR=$(V)/fault) ); then \
 	  echo "the scan order check passed a wrong chain report"; exit 1; \
 	else echo "the scan order check failed it, as it should"; fi
 
+# the scan order check on a spare pair whose mux select is on a tie net: the layout's own pair, or one spliced into
+# chain 1 where it has none
+PAIR_FAULT = $(V)/fault/pair
+scan-pair-fault:
+	mkdir -p $(PAIR_FAULT)/route
+	$(PYTHON) tests/faults/break_scan_pair.py $(PAIR_FAULT)/route/route.v $(ECO_DIR)/eco.v \
+	  --def $(S)/final/evaporite.def $(PAIR_FAULT)/route/route.def
+	LAYOUT_DEF=$(PAIR_FAULT)/route/route.def LAYOUT_DB=$(PAIR_FAULT)/route/route.odb \
+	  $(PNR_RUN) -log $(PAIR_FAULT)/layout_db.log tests/faults/layout_db.tcl > /dev/null
+	if ( $(call view_session,chains_pair_fault,VIEW_STEP=chains VIEW_LIB_FILES="$(LIB_FILES)" \
+	  VIEW_CHAIN_REPORT=$(ECO_DIR)/chains.txt VIEWS_DIR=$(PAIR_FAULT) ROUTED_DB=$(PAIR_FAULT)/route/route.odb) ); then \
+	  echo "the scan order check passed a broken spare pair"; exit 1; fi
+	grep -E "FLOW ERROR: scan chain [0-9]+: spare pair at .* not on scan_en" $(V)/logs/chains_pair_fault.log
+	echo "the scan order check failed the broken spare pair, as it should"
+
 # pad map in the integration notes: written from the routed layout of the run named by RUN, or held to it
 PAD_MAP = $(PYTHON_KLAYOUT) scripts/pad_map.py $(S)/final/evaporite.def $(foreach lef,$(LEF_FILES),--lef $(lef)) \
-  --geometry $(S)/floorplan/geometry.tcl --gds $(S)/final/evaporite.gds
+  --geometry $(LAYOUT_BASE)/floorplan/geometry.tcl --gds $(S)/final/evaporite.gds
 pad-map:
 	@if [ -z "$(RUN)" ]; then echo "make pad-map RUN=NAME: name the run whose layout build/flow holds"; exit 1; fi
 	$(PAD_MAP) --run $(RUN) --doc doc/integration.rst

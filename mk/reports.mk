@@ -28,7 +28,7 @@ unit-picture: $(if $(DEF),,$(S)/scan/scan.odb)
 # clock latency and skew by sink group on the routed layout, at the slow and the fast corner in a session each,
 # with sign-off's parasitics of the corner where they exist
 CLOCK_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
-clock-report: $(S)/route/route.odb
+clock-report: $(ROUTED_DB)
 	$(call layout_stage,clock_report,CLOCK_CORNER=slow CORNER_LIB_FILES="$(LIB_FILES)" \
 	  CLOCK_SPEF=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef)
 	mv $(S)/clock_report/clock_report.log $(S)/clock_report/slow.log
@@ -58,7 +58,7 @@ PORT_TABLE = $(PYTHON) scripts/port_timing.py --corners $(PORT_CORNERS) --modes 
   --slew-corner slow_1p08V_125C
 
 .PHONY: port-timing port-timing-fault
-port-timing: $(S)/route/route.odb
+port-timing: $(ROUTED_DB)
 	rm -rf $(PORTS_DIR) && mkdir -p $(PORTS_DIR)
 	$(MAKE) --no-print-directory -j 3 $(foreach corner,$(PORT_CORNERS),port-corner-$(corner)) FLOW_THREADS=$(PORT_THREADS)
 	$(PORT_TABLE) $(PORTS_DIR) --out $(PORTS_DIR)/ports.txt
