@@ -325,6 +325,126 @@ trial runs from the records closure-ports and closure-antenna (runs table).
        low, as the integration notes say.
      - simulation trial, mut-3 record
 
+Release 1.2 findings
+--------------------
+
+Release 1.2 adds a checkerboard background to the memory BIST as an ECO on
+release 1.1's routed layout. The change (the specification's Memory BIST
+section, the interface document's register table and Memory BIST section,
+and the RTL change) was reviewed by a reviewer who had only the
+requirements, the specification and the change. E1 to E5 are its findings.
+E6 to E11 are cases that the plan of the ECO already answers, kept here with
+the test or run that covers each. Layout figures come from the ECO run eco-1
+and the whole sign-off run signoff-6 (runs table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The RTL is changed in place, not as a patch applied to a copy, so
+       ``make`` from the new RTL can no longer build release 1.1's database.
+       An ECO applied to a database built from the new RTL would invert every
+       odd bit twice, and the checkerboard would run as a solid background.
+     - serious
+     - The ECO's base is rebuilt by release 1.1's own flow from its own
+       commit, and the target fails unless the routed DEF's digest equals
+       the one recorded for release 1.1 (route-3, signoff-5). The new RTL is
+       only synthesized, for the equivalence check of the ECO's netlist. The
+       requirements' patch form is not used: the frozen sources are kept by
+       the release 1.1 commit instead.
+     - ``make base`` (digest check), signoff-6 ``frozen``, ``equiv``, ``rtl``
+   * - E2
+     - A spare flop and a scan multiplexer alone give the select no load
+       enable. It would follow ``wr_data[1]`` on every core cycle, drop to 0
+       on a ``CTRL`` write during a checkerboard run (all seven map bits set
+       on good memories), and sample the SPI domain without qualification.
+     - moderate
+     - The ECO puts a load multiplexer on ``bist_request`` (the D net of
+       ``bist_start``) ahead of the scan multiplexer, as the RTL has it.
+     - bench (``bist``: ``CTRL`` written during the checkerboard run),
+       signoff-6 ``equiv``, ``crossings``
+   * - E3
+     - The write data have no per-bit point either: one net reaches all 288
+       ``A_BIST_DIN`` pins. 144 pins must move to a new tree spanning the
+       macros, and 144 gates join the read compares, with no count against
+       the spare cells, their reach or timing.
+     - moderate
+     - Counted before the edit (record eco-1): one XOR after ``write_bit``
+       feeds a new tree to the 144 odd pins, and an XOR on each odd read bit
+       where it enters the compare, since the compares are reductions with
+       no XOR. There are 24 spare XORs within reach of the compares, so the
+       ECO places new cells in free row space in place of decap (all-layer).
+     - record eco-1, ``make eco-timing``, signoff-6 ``slack``
+   * - E4
+     - The register table gave ``BIST_START`` as RW, although a write with
+       bit 0 = 0 changes nothing and the register reads back only
+       ``BACKGROUND``.
+     - minor
+     - Marked WO/RO, with the ignored write stated.
+     - bench (``bist``: ``BIST_START`` = 0 written after the run)
+   * - E5
+     - The load and clear rules stood in four places, and one sentence read
+       as if ``rst_n`` cleared ``SOFT_RESET``.
+     - minor
+     - The rules stand in the interface document. The specification keeps
+       where the inversion sits and why.
+     - bench (``resets``: ``CTRL`` reads 1 after ``rst_n`` in a run)
+   * - E6
+     - The bridge fault could be put into the sign-off bench.
+     - none
+     - The sign-off bench holds the maximum of twelve runs and may not reach
+       inside the design. It runs the checkerboard fault-free inside the
+       ``bist`` run, and the bridge stands in the project's own benches.
+     - ``make bist-bridge-rtl``, ``make bist-bridge-netlist``,
+       ``make gate-faults``
+   * - E7
+     - A spare flop has no scan pins, so the new register would leave scan
+       incomplete, and the chain tracers would lose the chain at it.
+     - none
+     - A spare multiplexer with its select on ``scan_en`` stands in front of
+       the spare flop, spliced between two flops of one clock leaf. Both
+       tracers take the pair as one scan element, and each fails on a pair
+       whose select is moved to a tie net.
+     - ``make gate`` (scan flush), ``make views``, ``make scan-pair-fault``,
+       ``make gate-faults``
+   * - E8
+     - An own check of base layers or placement could stand beside the
+       sign-off command's.
+     - none
+     - None is written. The command's ``[frozen]`` table holds placement,
+       pins and outline to the rebuilt base, with the removed decap and
+       filler cells as its exceptions.
+     - signoff-6 ``frozen``
+   * - E9
+     - A used spare cell could still be listed as free to the next ECO, and
+       the 150 um rule be judged on groups that have lost cells.
+     - none
+     - The spare list marks every spare used or free from the layout's
+       connections, and the reach is judged on groups that still hold a free
+       cell of every kind, with a figure for each kind. The ECO takes its
+       group from those that keep the rule.
+     - ``make spares``, ``make spares-used-fault``, ``make check-final``
+   * - E10
+     - The new flop's clock pin could split a clock leaf or join the wrong
+       tree.
+     - none
+     - The flop joins a leaf of the tree that clocks the BIST engine and the
+       register file, which had fewer than eight sinks (count in record
+       eco-1).
+     - record eco-1, signoff-6 ``clocks``, ``electrical``
+   * - E11
+     - The select could be loaded by a start written during a run, or
+       cleared by soft reset.
+     - none
+     - It is loaded only with ``bist_request`` and cleared only by ``rst_n``.
+     - bench (``bist``, ``resets``), signoff-6 ``equiv``
+
 Mutation check
 --------------
 

@@ -261,8 +261,8 @@ Address Name                Access Reset        Fields
 0x02    ``STATUS``          RW1C   0            see below
 0x03    ``IRQ_ENABLE``      RW     0            [8:0] enables ``STATUS[8:0]``
 0x04    ``COMMIT``          WO/RO  0            write bit 0 = 1 to request; reads ``[0]`` pending
-0x05    ``BIST_START``      RW     0            write bit 0 = 1 to start memory BIST, bit 1 ``BACKGROUND`` with it;
-                                                reads ``[1]`` ``BACKGROUND`` of the last accepted start, ``[0]`` 0
+0x05    ``BIST_START``      WO/RO  0            write bit 0 = 1 to start memory BIST, bit 1 ``BACKGROUND`` with it; a
+                                                write with bit 0 = 0 is ignored; reads ``[1]`` ``BACKGROUND``
 0x08    ``SUB_LEN``         RW S   3750         [12:0] sub-sum length in pairs; below 500 acts as 500
 0x09    ``AVG_M``           RW S   1            [7:0] maps per average; 0 acts as 1
 0x0A    ``SHIFTS``          RW S   0            [2:0] ``SUB_SHIFT``, [11:8] ``PWR_SHIFT``, [20:16] ``OUT_SHIFT``

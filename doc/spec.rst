@@ -319,15 +319,12 @@ tells apart because both bits always hold the same value. The engine inverts
 the odd bits of its write data after ``write_bit`` and the odd bits of each read
 register ahead of the compare, so both backgrounds share one compare per macro.
 
-The select is bit 1 of a ``BIST_START`` write and is loaded only in the cycle in
-which a start is accepted (``bist_request``). A ``BIST_START`` written while BIST
-runs is ignored, select included, so the select is constant through a run and
-reads back as ``BIST_START[1]``. A start raises the soft reset, so the select is
-cleared only by ``rst_n``. A ``rst_n`` during a run clears the select, the
-engine, ``BIST_FAIL_MAP`` and ``SOFT_RESET`` is set again; the macros may then
-hold any mix of the run's data, which the next run overwrites from its first
-element. The host runs BIST once with each background (interface document,
-Test procedure).
+The select is one register in ``regs``, loaded from bit 1 of the write data in
+the cycle in which a start is accepted (``bist_request``) and cleared only by
+``rst_n``, because a start itself raises the soft reset. It is therefore
+constant through a run. Its register rules, and what a ``rst_n`` during a run
+leaves, are given in the interface document (Memory BIST). The host runs BIST
+once with each background (interface document, Test procedure).
 
 Sizes and budgets
 -----------------
