@@ -40,7 +40,7 @@ $(ECO_DIR)/patched.def: $(ECO_DIR)/inputs.sha
 	grep "^eco edit" $(ECO_DIR)/edit.log
 $(ECO_DIR)/eco.def: $(ECO_DIR)/patched.def
 	$(ECO_RUN) route --patched $< --report $(ECO_DIR)/edit.json $(ECO_LEFS) --out $@ --threads $(ECO_THREADS) \
-	  --layers $(SIGNAL_LAYERS) --adjustments "$(GRT_ADJUSTMENTS)" --iterations 4 --rounds 6 > $(ECO_DIR)/route.log 2>&1 \
+	  --layers $(SIGNAL_LAYERS) --adjustments "$(GRT_ADJUSTMENTS)" --iterations 4 --rounds 5 > $(ECO_DIR)/route.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/route.log; exit 1)
 	grep "^eco route" $(ECO_DIR)/route.log
 $(ROUTED_DB) $(ECO_DIR)/eco.v &: $(ECO_DIR)/eco.def flow/eco.tcl

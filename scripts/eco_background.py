@@ -858,10 +858,12 @@ def route(args):
     with open(released_path, "w") as stream:
         stream.write("")
     for round_number in range(1, args.rounds + 1):
+        # Short rounds find the held nets in the way; from the third on the router gets four times the iterations.
+        iterations = args.iterations if round_number <= 2 else 4 * args.iterations
         command = [args.openroad, "-python", "-exit", "-no_splash", os.path.abspath(__file__), "route-round",
                    "--patched", args.patched, "--report", args.report, "--out", args.out,
                    "--threads", str(args.threads), "--layers", args.layers, "--adjustments", args.adjustments,
-                   "--iterations", str(args.iterations)]
+                   "--iterations", str(iterations)]
         for lef in args.lef:
             command += ["--lef", lef]
         log = os.path.join(folder, f"route_{round_number}.log")
@@ -877,11 +879,10 @@ def route(args):
             for name in re.findall(r"net:(\S+)", sources):
                 if name not in changed and name not in released and name not in ("VDD", "VSS"):
                     neighbours.add(name)
-        print(f"eco route: round {round_number}: {violations} router violations, {len(neighbours)} held nets in them")
+        print(f"eco route: round {round_number}: {iterations} iterations, {violations} router violations, "
+              f"{len(neighbours)} held nets in them")
         if violations == 0:
             break
-        if not neighbours:
-            sys.exit(f"eco route: {violations} violations among the routed nets alone after round {round_number}")
         released |= neighbours
         with open(released_path, "w") as stream:
             stream.write("\n".join(sorted(released)) + "\n")
