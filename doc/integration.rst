@@ -395,8 +395,11 @@ Memory BIST
 
 The BIST engine runs March C- on all seven SRAMs at once, through the macros'
 own BIST ports, with one operation a core cycle. Every memory sees the same
-addresses and data, all zeros or all ones across the word. Each element runs
-over all 512 addresses:
+addresses and data. A run has one of two data backgrounds, chosen by bit 1 of
+the ``BIST_START`` write that starts it: solid (all zeros or all ones across
+the word) or checkerboard, in which the odd bits of every word are inverted
+(a written 0 is 0xAAAAAAAA in a 32-bit word). Each element runs over all 512
+addresses, with 0 and 1 meaning the background and its complement:
 
 ======= ========= ============= ==============================================
 Element Addresses Operations    Effect
@@ -411,8 +414,13 @@ Element Addresses Operations    Effect
 
 Each read is compared two cycles later, when the read register beside the
 macro holds it, so the test covers that register too. A mismatch sets the
-memory's bit in ``STATUS.BIST_FAIL_MAP``. Because the backgrounds are solid,
-faults that couple two bits of the same word are not targeted.
+memory's bit in ``STATUS.BIST_FAIL_MAP``, with either background. The solid
+background finds stuck-at, transition and address faults. Two neighbouring
+bits of one word always hold the same value under it, so a fault that couples
+them (a bridge) passes, and the checkerboard run finds it. A tester must run
+both, and the memories pass only when both runs leave ``BIST_FAIL_MAP`` at 0.
+The background select reads back as ``BIST_START[1]`` and is cleared only by
+``rst_n`` (interface document, Memory BIST).
 
 A run keeps ``STATUS.BIST_BUSY`` high for 5,139 core cycles, or 42.8 us at
 120 MHz: 16 cycles in which the datapath, already in soft reset, lets go of
@@ -438,7 +446,8 @@ The procedure below is exactly what the netlist simulation of ``make gate``
 does (``tb/gate/bist_tb.sv``, run by ``make bist-netlist``), with
 ``spi_sck`` at 15 MHz and 100 ns of ``spi_cs_n`` high between frames. Steps 3
 and 4 only set the datapath running, so that BIST starts against live memory
-traffic, and a tester can leave them out. Bytes are sent MSB first.
+traffic, and a tester can leave them out. Steps 5 to 10 run the solid
+background and steps 11 to 16 the checkerboard. Bytes are sent MSB first.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +476,7 @@ traffic, and a tester can leave them out. Bytes are sent MSB first.
    * - 5
      - write 1 to ``BIST_START`` (0x05)
      - 0x85 0x00 0x00 0x00 0x01
-     - BIST starts and ``CTRL.SOFT_RESET`` is set
+     - BIST starts with the solid background and ``CTRL.SOFT_RESET`` is set
    * - 6
      - read ``STATUS`` (0x02), repeated
      - 0x02 0x00, then 32 bits
@@ -478,35 +487,60 @@ traffic, and a tester can leave them out. Bytes are sent MSB first.
      - none
      - ``BIST_FAIL`` (bit 19) is 0 and ``BIST_FAIL_MAP`` (bits 26:20) is 0
    * - 8
+     - read ``BIST_START`` (0x05)
+     - 0x05 0x00, then 32 bits
+     - 0x00000000 (solid)
+   * - 9
      - write 0x40 to ``STATUS`` (0x02)
      - 0x82 0x00 0x00 0x00 0x40
      - ``BIST_DONE`` is cleared
-   * - 9
-     - write 0 to ``CTRL`` (0x01)
-     - 0x81 0x00 0x00 0x00 0x00
-     - ``SOFT_RESET`` is cleared
    * - 10
      - read ``STATUS`` (0x02)
      - 0x02 0x00, then 32 bits
      - ``BIST_DONE`` reads 0
    * - 11
+     - write 3 to ``BIST_START`` (0x05)
+     - 0x85 0x00 0x00 0x00 0x03
+     - BIST starts with the checkerboard background
+   * - 12 to 13
+     - as steps 6 and 7
+     - as steps 6 and 7
+     - as steps 6 and 7
+   * - 14
+     - read ``BIST_START`` (0x05)
+     - 0x05 0x00, then 32 bits
+     - 0x00000002 (checkerboard)
+   * - 15 to 16
+     - as steps 9 and 10
+     - as steps 9 and 10
+     - as steps 9 and 10
+   * - 17
+     - write 0 to ``CTRL`` (0x01)
+     - 0x81 0x00 0x00 0x00 0x00
+     - ``SOFT_RESET`` is cleared
+   * - 18
      - read ``CTRL`` (0x01)
      - 0x01 0x00, then 32 bits
      - ``SOFT_RESET`` (bit 0) reads 0
-   * - 12
+   * - 19
      - none
      - none
-     - at each of the seven macros, ``A_BIST_EN`` rose and fell once, and no
-       functional or BIST access came in the cycle before or after either
-       edge
+     - at each of the seven macros, ``A_BIST_EN`` rose and fell once in
+       each run, and no functional or BIST access came in the cycle before
+       or after any edge
 
 The bench gives up after 40,000 core cycles without ``BIST_DONE``. On the
-netlist of route-3 (signoff-5) the poll of step 6 saw the result 5,599 core cycles after
-the start frame, because one read frame takes about 400 core cycles at
-15 MHz, and the monitor saw 258 functional accesses before BIST, 14 edges of
-``A_BIST_EN`` and no violation. Step 9 also clears ``TRK_ENABLE`` and
-``WF_ENABLE``. On a board the host should write the value it wants for them
-instead.
+routed netlist of release 1.2 (run eco-1, and again in signoff-6) the polls
+of steps 6 and 12 saw the result 5,599 and 5,600 core cycles after the start
+frame, because one read frame takes about 400 core cycles at 15 MHz, and the
+monitor saw 233 functional accesses before BIST, 28 edges of ``A_BIST_EN``
+and no violation. Step 17 also clears ``TRK_ENABLE`` and ``WF_ENABLE``. On a
+board the host should write the value it wants for them instead.
+
+``make bist-bridge-netlist`` runs the same procedure on a copy of the netlist
+in which bits 4 and 5 of map bank 1's outputs are joined as a wired-AND. The
+solid run passes, and the checkerboard run reads ``STATUS`` = 0x01080040,
+map bank 1 alone. ``make bist-bridge-rtl`` does the same on the RTL.
 
 In the bench, ``STATUS`` reads 0x00000040 on a pass. A failure sets
 ``BIST_FAIL`` and the memory's bit, so a single failing SRAM gives:
@@ -585,7 +619,7 @@ File                                 Committed Content
 ``pad_map.csv``                      yes       pad map: side, place, signal, instance, type, drive and
                                                bond pad centre
 ``spares.csv``                       yes       spare cells: group, instance, cell, lower-left corner,
-                                               orientation
+                                               orientation, and ``free`` or ``used``
 ``scan_chains.txt``                  yes       scan chain order
 ``verilog/evaporite.v``              no        routed netlist without filler, decap, diodes, bond pads, pad
                                                fillers and corners
@@ -607,10 +641,19 @@ board-level tool will flag that limit. In the abstract, each signal pin is
 the Metal5 edge of its pad's pin, where the flow placed it, and the supply
 pins are the bond pads. The abstract carries no antenna gate areas.
 
-``spares.csv`` comes with the spare-cell rule and its figures. In route-3,
-97 groups take 2.24% of the other logic cells' area (the rule asks about 2%,
-held to 1.5% to 3%), and the farthest logic cell is 134.4 um from the centre
-of a group, against the rule's 150 um.
+``spares.csv`` comes with the spare-cell rule and its figures. A spare is
+``used`` when one of its inputs is off its group's tie nets or its output
+drives anything, read from the layout's connections, so that no used cell
+looks free to the next ECO. The reach is judged on the groups that still hold
+a free cell of every kind. In release 1.2 (eco-1), 97 groups take 2.23% of
+the other logic cells' area (the rule asks about 2%, held to 1.5% to 3%), the
+ECO used ``spare_44_0`` and ``spare_44_7``, and the farthest logic cell is
+146.3 um from the centre of one of the other 96 groups, against the rule's
+150 um (134.4 um in release 1.1). For each kind of cell, the farthest logic
+cell from a free one of that kind is 128.3 um to 145.4 um, except the flop
+(``sg13g2_dfrbp_1``, 96 free), for which two cells beside group 44 are
+157.4 um away. A next ECO that needs a flop there must take one from a
+neighbouring group or use new cells.
 
 Open items
 ----------
