@@ -208,6 +208,8 @@ class Rows:
                 inst.setOrient(row.getOrient())
                 inst.setLocation(x, row.getBBox().yMin())
                 inst.setPlacementStatus("PLACED")
+                for pin, net in (("VDD", "VDD"), ("VSS", "VSS")):
+                    inst.findITerm(pin).connect(self.block.findNet(net))
                 fillers.append(inst)
                 x += master.getWidth()
         if x != x1:
@@ -735,6 +737,10 @@ def edit(args):
             odb.dbNet_destroy(net)
             eco.changed.discard(name)
 
+    unpowered = [inst.getName() for inst in block.getInsts() if inst.getName().startswith("eco_")
+                 for pin in ("VDD", "VSS") if inst.findITerm(pin) is None or inst.findITerm(pin).getNet() is None]
+    if unpowered:
+        sys.exit(f"eco: supply pins left open on {len(unpowered)} new cells, as {unpowered[:3]}")
     over = [net.getName() for net in block.getNets() if net.getName() in eco.changed and len(loads(net)) > FANOUT_LIMIT]
     if over:
         sys.exit(f"eco: nets over the fanout limit: {over}")
