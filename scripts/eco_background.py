@@ -88,7 +88,7 @@ def source_flop(net):
 class Rows:
     """Free row space: runs of decap and filler cells that a new cell may take."""
 
-    def __init__(self, block):
+    def __init__(self, block, rectangles):
         self.block = block
         self.row_of = {}
         self.cells = defaultdict(list)
@@ -115,6 +115,10 @@ class Rows:
             wire = net.getWire()
             if wire is None:
                 continue
+            for layer, x0, y0, x1, y1 in rectangles.get(net.getName(), []):
+                if layer == "Metal2":
+                    for column in range(x0 // BIN, x1 // BIN + 1):
+                        self.bins[column].append((x0, y0, x1, y1))
             paths.begin(wire)
             while paths.getNextPath(path):
                 while paths.getNextShape(step):
@@ -454,7 +458,7 @@ def compare_cone(block, fail_flops):
 def edit(args):
     tech, design, block = open_design(args, args.base)
     dbu = block.getDbUnitsPerMicron()
-    rows = Rows(block)
+    rows = Rows(block, patches(args.base))
     eco = Eco(block, rows)
     report = {"base": args.base}
 
@@ -768,10 +772,38 @@ def edit(args):
           f"reconnected, clock leaf {leaf.getName()} with {leaf_sinks} sinks before")
 
 
-def hold_net(net):
+PATCH = re.compile(r"(\w+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+
+
+def patches(def_path):
+    """The router's patch rectangles of every net, from the DEF text: the wire iterator does not return them."""
+    found = defaultdict(list)
+    inside = False
+    name = None
+    with open(def_path) as text:
+        for line in text:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            if line.startswith("    - "):
+                name = line.split()[1]
+            for layer, x, y, x1, y1, x2, y2 in PATCH.findall(line):
+                x, y = int(x), int(y)
+                found[name].append((layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+    return found
+
+
+def hold_net(net, rectangles):
     """Turn a routed net's wiring into special wiring, which the router keeps as it lies."""
     wire = net.getWire()
     swire = odb.dbSWire_create(net, "ROUTED")
+    tech = net.getBlock().getDb().getTech()
+    for layer, x1, y1, x2, y2 in rectangles:
+        odb.dbSBox_create(swire, tech.findLayer(layer), x1, y1, x2, y2, "NONE")
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -829,6 +861,7 @@ def route_round(args):
         with open(os.path.join(folder, "released.txt")) as stream:
             released = set(stream.read().split())
     routed = set(report["changed_nets"]) | released
+    rectangles = patches(args.patched)
     held = 0
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None:
@@ -836,7 +869,7 @@ def route_round(args):
         if net.getName() in routed:
             odb.dbWire_destroy(net.getWire())
             continue
-        hold_net(net)
+        hold_net(net, rectangles.get(net.getName(), []))
         held += 1
     print(f"eco route: {held} nets held as special wiring, {len(routed)} to route ({len(released)} neighbours)")
     commands = [
