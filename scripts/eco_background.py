@@ -772,7 +772,7 @@ def edit(args):
           f"reconnected, clock leaf {leaf.getName()} with {leaf_sinks} sinks before")
 
 
-PATCH = re.compile(r"(\w+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+PATCH = re.compile(r"(\w+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
 
 
 def patches(def_path):
@@ -803,7 +803,10 @@ def hold_net(net, rectangles):
     swire = odb.dbSWire_create(net, "ROUTED")
     tech = net.getBlock().getDb().getTech()
     for layer, x1, y1, x2, y2 in rectangles:
-        odb.dbSBox_create(swire, tech.findLayer(layer), x1, y1, x2, y2, "NONE")
+        found = tech.findLayer(layer)
+        if found is None:
+            sys.exit(f"eco route: patch of {net.getName()} on unknown layer {layer}")
+        odb.dbSBox_create(swire, found, x1, y1, x2, y2, "NONE")
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
