@@ -3,7 +3,7 @@
 source flow/common.tcl
 read_design_inputs
 read_def $::env(ECO_DEF)
-set folder [file dirname $::env(ECO_DEF)]
+set folder $::env(ECO_OUT)
 write_db $folder/eco.odb
 
 # netlist without filler, decap, pad fillers, corners and bond pads, as the route stage writes it

@@ -8,7 +8,7 @@ BASE_THREADS = 8
 B = $(BASE_DIR)/flow
 ECO_DIR = $(S)/eco
 ROUTED_DB = $(ECO_DIR)/eco.odb
-ROUTED_DEF = $(ECO_DIR)/eco.def
+ROUTED_DEF = $(ECO_DIR)/repair/eco.def
 LAYOUT_BASE = $(B)
 export ROUTED_DB
 
@@ -43,8 +43,19 @@ $(ECO_DIR)/eco.def: $(ECO_DIR)/patched.def
 	  --layers $(SIGNAL_LAYERS) --adjustments "$(GRT_ADJUSTMENTS)" --iterations 4 --rounds 5 > $(ECO_DIR)/route.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/route.log; exit 1)
 	grep "^eco route" $(ECO_DIR)/route.log
-$(ROUTED_DB) $(ECO_DIR)/eco.v &: $(ECO_DIR)/eco.def flow/eco.tcl
-	$(call layout_stage,eco,ECO_DEF=$(ECO_DIR)/eco.def)
+# antenna repair on the routed ECO: a diode on each long new net with room for one, routed in a round of its own
+$(ECO_DIR)/repair/eco.def: $(ECO_DIR)/eco.def
+	mkdir -p $(@D)
+	$(ECO_RUN) repair --patched $< --report $(ECO_DIR)/edit.json $(ECO_LEFS) --out $(@D)/patched.def \
+	  --repair-report $(@D)/edit.json > $(@D)/repair.log 2>&1 || (tail -20 $(@D)/repair.log; exit 1)
+	grep "^eco repair" $(@D)/repair.log
+	$(ECO_RUN) route --patched $(@D)/patched.def --report $(@D)/edit.json $(ECO_LEFS) --out $@ --threads $(ECO_THREADS) \
+	  --layers $(SIGNAL_LAYERS) --adjustments "$(GRT_ADJUSTMENTS)" --iterations 4 --rounds 5 > $(@D)/route.log 2>&1 \
+	  || (tail -20 $(@D)/route.log; exit 1)
+	grep "^eco route" $(@D)/route.log
+
+$(ROUTED_DB) $(ECO_DIR)/eco.v &: $(ROUTED_DEF) flow/eco.tcl
+	$(call layout_stage,eco,ECO_DEF=$(ROUTED_DEF) ECO_OUT=$(ECO_DIR))
 eco: $(ROUTED_DB)
 
 # setup and hold through the ECO's nets: the placed patch at the fast corner in shift mode before routing, and the
@@ -63,7 +74,7 @@ $(ECO_DIR)/timing/placed_%.json: $(ECO_DIR)/patched.def
 	$(ECO_TIMING) --patched $< $(foreach lib,$(VIEW_LIBS_$(CORNER_NAME_$(call eco_corner,placed_$*))),--lib $(lib)) \
 	  --corner $(call eco_corner,placed_$*) --sdc constraints/$(call eco_mode,placed_$*).sdc --out $@ > $(@:.json=.log) 2>&1 \
 	  || (tail -5 $(@:.json=.log); exit 1)
-$(ECO_DIR)/timing/routed_%.json: $(ECO_DIR)/eco.def
+$(ECO_DIR)/timing/routed_%.json: $(ROUTED_DEF)
 	mkdir -p $(@D)
 	$(ECO_TIMING) --patched $< --routed $(foreach lib,$(VIEW_LIBS_$(CORNER_NAME_$(call eco_corner,routed_$*))),--lib $(lib)) \
 	  --corner $(call eco_corner,routed_$*) --sdc constraints/$(call eco_mode,routed_$*).sdc --out $@ > $(@:.json=.log) 2>&1 \

@@ -88,8 +88,9 @@ def source_flop(net):
 class Rows:
     """Free row space: runs of decap and filler cells that a new cell may take."""
 
-    def __init__(self, block, rectangles):
+    def __init__(self, block, rectangles, fill_prefix="eco_fill"):
         self.block = block
+        self.fill_prefix = fill_prefix
         self.row_of = {}
         self.cells = defaultdict(list)
         for row in block.getRows():
@@ -207,7 +208,7 @@ class Rows:
         for name in ("sg13g2_decap_8", "sg13g2_decap_4", "sg13g2_fill_2", "sg13g2_fill_1"):
             master = db.findMaster(name)
             while x + master.getWidth() <= x1:
-                inst = odb.dbInst_create(self.block, master, f"eco_fill_{self.refill}")
+                inst = odb.dbInst_create(self.block, master, f"{self.fill_prefix}_{self.refill}")
                 self.refill += 1
                 inst.setOrient(row.getOrient())
                 inst.setLocation(x, row.getBBox().yMin())
@@ -853,6 +854,36 @@ def net_entries(path, wanted=None):
     return head, entries, order, tail
 
 
+def repair(args):
+    """A diode on every long new net that can take one more load, beside its load farthest from the driver, as an
+    ECO of the routed layout: the net is left unrouted for a routing round of its own."""
+    tech, design, block = open_design(args, args.patched)
+    with open(args.report) as stream:
+        report = json.load(stream)
+    rows = Rows(block, patches(args.patched), "eco_repair_fill")
+    eco = Eco(block, rows)
+    dbu = block.getDbUnitsPerMicron()
+    for name in report["new_nets"]:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None or net.getWire().getLength() < args.antenna_length * dbu:
+            continue
+        if len(loads(net)) + 1 > FANOUT_LIMIT:
+            print(f"eco repair: {name} is {net.getWire().getLength() / dbu:.0f} um long and has no room for a diode")
+            continue
+        source = iterm_place(driver(net))
+        farthest = max(loads(net), key=lambda iterm: distance(iterm_place(iterm), source))
+        diode = eco.cell(DIODE, "diode", iterm_place(farthest))
+        odb.dbWire_destroy(net.getWire())
+        eco.connect(diode.findITerm("A"), net)
+        print(f"eco repair: {name}, diode {diode.getName()} beside {farthest.getInst().getName()}")
+    odb.write_def(block, args.out)
+    repaired = {"changed_nets": sorted(eco.changed), "new_nets": [], "cells_added": eco.cells,
+                "cells_removed": rows.removed, "connections": eco.moves}
+    with open(args.repair_report, "w") as stream:
+        json.dump(repaired, stream, indent=1)
+    print(f"eco repair: {len(eco.cells)} diodes, {len(eco.changed)} nets to route")
+
+
 def route_round(args):
     """One routing session: the changed nets, and the neighbours released so far, with every other net held."""
     tech, design, block = open_design(args, args.patched)
@@ -1009,7 +1040,7 @@ def timing_summary(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=["edit", "route", "route-round", "timing", "timing-summary"])
+    parser.add_argument("step", choices=["edit", "route", "route-round", "repair", "timing", "timing-summary"])
     parser.add_argument("--base", help="routed DEF of the base layout")
     parser.add_argument("--patched", help="patched DEF: written by edit, read by route")
     parser.add_argument("--out", help="DEF that the step writes")
@@ -1032,6 +1063,8 @@ def main():
     parser.add_argument("--rounds", type=int, default=4)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--result", action="append", default=[])
+    parser.add_argument("--repair-report", help="report of the repair step (JSON)")
+    parser.add_argument("--antenna-length", type=float, default=2000.0, help="um of new net that gets a diode")
     args = parser.parse_args()
     if args.step == "edit":
         edit(args)
@@ -1039,6 +1072,8 @@ def main():
         route(args)
     elif args.step == "route-round":
         route_round(args)
+    elif args.step == "repair":
+        repair(args)
     elif args.step == "timing":
         timing(args)
     else:
