@@ -530,7 +530,7 @@ background and steps 11 to 16 the checkerboard. Bytes are sent MSB first.
        or after any edge
 
 The bench gives up after 40,000 core cycles without ``BIST_DONE``. On the
-routed netlist of release 1.2 (run eco-1, and again in signoff-6) the polls
+routed netlist of release 1.2's ECO (run eco-1) the polls
 of steps 6 and 12 saw the result 5,599 and 5,600 core cycles after the start
 frame, because one read frame takes about 400 core cycles at 15 MHz, and the
 monitor saw 233 functional accesses before BIST, 28 edges of ``A_BIST_EN``
@@ -664,8 +664,12 @@ Open items
   chains, because no ATPG tool is installed on the machine that built the
   chip. The chains are flushed on the routed netlist, which shows that they
   shift, not which faults the capture would detect.
-- The memory BIST uses solid backgrounds (all zeros and all ones), so faults
-  that couple two bits of the same word are not targeted.
+- Release 1.2 adds the checkerboard background as an ECO (run eco-1), but it
+  is not signed off yet: its whole sign-off run, signoff-6, failed the
+  antenna check on one ECO net, and the repaired layout has been through
+  part of the checks only. Until it is, release 1.1's layout has solid
+  backgrounds only, and faults that couple two bits of one word are not
+  targeted there.
 - Mutant 17 of the mutation check survives; it is equal to the design at the
   ports (design review, mutation check).
 - The sign-off extraction holds no parasitics for the port nets, so the

@@ -34,6 +34,8 @@ timing-5   slack only     7f9b587   +0.489   0.000   +0.085  -          -       
 antenna-2  antenna decks  7f9b587   -        -       -       -          0       -            closure-antenna
 signoff-5  sign-off       1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
 release    release bars   1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
+eco-1      ECO (routed)   0a2e414   +0.489   0.000   +0.091  -          0       -            eco-1
+signoff-6  sign-off       45c9d3f   +0.489   0.000   +0.091  -          -       -            signoff-6
 ========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
@@ -46,7 +48,11 @@ the sign-off runs is at the fast corner, and of the flow's runs at the slow
 corner after repair. signoff-2 ran only the slack and electrical checks.
 signoff-4 is release 1.0's whole run from a clean checkout, and the first
 ``release`` row the ``--release`` run on the same build; signoff-5 and the
-second ``release`` row are release 1.1's. For antenna-1 and antenna-2 the DRC
+second ``release`` row are release 1.1's. eco-1 is release 1.2's ECO on
+release 1.1's rebuilt layout, with the slack of the sign-off command's
+timing checks on its routed DEF and the router's violations after its last
+round; signoff-6 is the whole sign-off run of a clean checkout on the ECO
+before its antenna repair, which failed (record signoff-6). For antenna-1 and antenna-2 the DRC
 column gives the markers of the two antenna decks on the GDS. From timing-1
 on, setup and hold count the bond pads on the ports.
 Records of the closure of each class that signoff-1 failed are
