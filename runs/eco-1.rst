@@ -14,6 +14,9 @@ wrapper names of the specification, the compares as the fan-in of
 clock, reset and scan enable nets by tracing to their roots, and spare groups
 by distance.
 
+``runs/eco-1.png`` shows the repaired ECO's routed layout (``make
+picture-final``).
+
 Feasibility
 -----------
 
