@@ -35,7 +35,7 @@ antenna-2  antenna decks  7f9b587   -        -       -       -          0       
 signoff-5  sign-off       1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
 release    release bars   1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
 eco-1      ECO (routed)   0a2e414   +0.489   0.000   +0.091  -          0       -            eco-1
-signoff-6  sign-off       45c9d3f   +0.489   0.000   +0.091  -          -       -            signoff-6
+signoff-6  sign-off       45c9d3f   +0.489   0.000   +0.091  -          0       991,690      signoff-6
 ========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in

@@ -29,8 +29,23 @@ Every other check that had finished when this record was written passed:
 ``power``, ``grid``, ``placement``, ``exceptions``, ``constrained``,
 ``clocks``, ``sdc``, ``routing``, ``macros``, ``ir``, ``gatesim``, ``lvs``
 (22 of 22) and ``mutants`` (29 of 30, control 20 of 20; mutant 17 survives
-as before). ``drc`` was still running, and the project's own checks of
-``make signoff`` come after the command, so neither is reported here.
+as before). ``drc`` passed too (3 of 3 items, 50 minutes). The command also failed
+``faults``: the project's ``damaged_floorplan`` fault runs the floorplan
+check on the main flow's ``build/flow/floorplan/geometry.tcl``, which the
+ECO's build does not make (its floorplan is release 1.1's, under
+``build/base``). Verdict::
+
+   SIGNOFF FAIL evaporite (not signed off): 30 passed; failed: antenna, faults;
+   not applicable: levels, record
+
+Of the project's own checks in ``make signoff``: the antenna decks on the
+GDS failed (kit deck 0 markers, the stricter layer-by-layer copy 30
+markers, not yet read), and ``check-final`` failed ``final/decap_gaps`` (23
+stretches of row holding only filler where a 1.92 um decap fits, left where
+the ECO's refill put filler beside old filler), with its other 74 items
+passing and its fault failing as it should. ``spares-used-fault`` and
+``scan-pair-fault`` failed their damaged inputs as they should. The run's
+``runs/signoff.csv`` was not committed, since the run failed.
 
 ========================== =================== ===================
 Figure                     signoff-5 (1.1)     signoff-6 (1.2 ECO)
