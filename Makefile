@@ -60,8 +60,13 @@ layout_stage = mkdir -p $(S)/$(1); status=0; $(2) $(PNR_RUN) -log $(S)/$(1)/$(1)
   if grep -E "$(PNR_FATAL)" $(S)/$(1)/$(1).log; then echo "$(1): stopped on the lines above"; exit 1; fi; \
   if [ $$status != 0 ]; then tail -20 $(S)/$(1)/$(1).log; exit $$status; fi
 
-# release 1.2's ECO on release 1.1's routed layout, which the GDS and the checks after it take
-include mk/eco.mk
+# the routed layout that the GDS and the checks after it take: the flow's own here, an ECO's from mk/eco.mk
+ROUTED_DB ?= $(S)/route/route.odb
+ROUTED_DEF ?= $(S)/route/route.def
+ROUTED_NETLIST ?= $(S)/route/route.v
+LAYOUT_BASE ?= $(S)
+CHAIN_REPORT ?= $(S)/scan/chains.txt
+export ROUTED_DB
 
 .PHONY: all flow synth floorplan place scan timing cts grt route final equiv early check-floorplan check-floorplan-fault \
   picture picture-final clean FORCE
@@ -133,7 +138,7 @@ $(S)/route/route.odb: $(S)/route/inputs.sha
 	cat $(S)/route/summary.txt
 route: $(S)/route/route.odb
 
-# GDS with the kit's cells, seal ring and metal fill, and the DEF beside it, from the ECO's routed layout
+# GDS with the kit's cells, seal ring and metal fill, and the DEF beside it
 $(S)/final/inputs.sha: $(ROUTED_DB) FORCE
 	@$(STAMP) $@ $(ROUTED_DEF) $(LAYOUT_BASE)/floorplan/geometry.tcl scripts/merge_gds.py $(SETTINGS)
 $(S)/final/evaporite.gds: $(S)/final/inputs.sha
@@ -148,7 +153,7 @@ final: $(S)/final/evaporite.gds
 # routed layout against its own targets, and the same check on a damaged copy
 FINAL_CHECK = $(PYTHON_KLAYOUT) scripts/check_floorplan.py --final --geometry $(LAYOUT_BASE)/floorplan/geometry.tcl \
   --spares $(LAYOUT_BASE)/grt/spares.txt $(foreach lef,$(LEF_FILES),--lef $(lef))
-.PHONY: check-final check-final-fault signoff
+.PHONY: check-final check-final-fault signoff-base
 check-final: $(S)/final/evaporite.gds
 	$(FINAL_CHECK) $(S)/final/evaporite.def --gds $(S)/final/evaporite.gds
 check-final-fault: $(S)/final/evaporite.gds
@@ -158,14 +163,15 @@ check-final-fault: $(S)/final/evaporite.gds
 	$(FINAL_CHECK) $(S)/fault/final.def --gds $(S)/fault/final.gds > $(S)/fault/final.txt || true
 	$(PYTHON) tests/faults/expect_failures.py $(S)/fault/final.txt $(S)/fault/final.def.expected
 
-# sign-off: the hand-off views, which the sign-off command holds to the committed ones, then the whole sign-off
-# command on the routed layout with the antenna decks on the GDS beside it, then the project's own checks. Every
-# part runs, and the target fails if any part failed.
+# sign-off of this tree's layout (release 1.1): the hand-off views, which the sign-off command holds to the
+# committed ones, then the whole sign-off command on the routed layout with the antenna decks on the GDS beside it,
+# then the project's own checks. Every part runs, and the target fails if any part failed. 'make signoff' signs off
+# the release built by the ECO (mk/eco.mk).
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/evaporite
 SIGNOFF_FLAGS ?=
 ANTENNA_LOG = $(S)/antenna.log
-signoff: $(S)/final/evaporite.gds $(S)/synth/synth.v
+signoff-base: $(S)/final/evaporite.gds
 	failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
 	( $(MAKE) antenna-gds > $(ANTENNA_LOG) 2>&1 ) & antenna=$$!; \
@@ -176,15 +182,9 @@ signoff: $(S)/final/evaporite.gds $(S)/synth/synth.v
 	$(MAKE) check-bond-pad || failed="$$failed check-bond-pad"; \
 	$(MAKE) check-final || failed="$$failed check-final"; \
 	$(MAKE) check-final-fault || failed="$$failed check-final-fault"; \
-	$(MAKE) eco-timing || failed="$$failed eco-timing"; \
-	$(MAKE) spares-used-fault || failed="$$failed spares-used-fault"; \
-	$(MAKE) scan-pair-fault || failed="$$failed scan-pair-fault"; \
-	$(MAKE) gate GATE_NETLIST=$(ECO_DIR)/eco.v SCAN_CHAIN_REPORT=$(ECO_DIR)/chains.txt || failed="$$failed gate"; \
-	$(MAKE) gate-faults GATE_NETLIST=$(ECO_DIR)/eco.v SCAN_CHAIN_REPORT=$(ECO_DIR)/chains.txt || failed="$$failed gate-faults"; \
-	$(MAKE) gate-pair-fault GATE_NETLIST=$(ECO_DIR)/eco.v SCAN_CHAIN_REPORT=$(ECO_DIR)/chains.txt \
-	  || failed="$$failed gate-pair-fault"; \
-	$(MAKE) bist-bridge-netlist GATE_NETLIST=$(ECO_DIR)/eco.v || failed="$$failed bist-bridge-netlist"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: all passed"
+	$(MAKE) gate GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed gate"; \
+	$(MAKE) gate-faults GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed gate-faults"; \
+	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; echo "make signoff-base: all passed"
 
 # equivalence of the placed netlist with the RTL, in functional mode
 $(S)/equiv/inputs.sha: $(S)/scan/scan.odb FORCE
@@ -231,8 +231,9 @@ clean:
 FORCE:
 
 # gate-level checks on a layout netlist: GATE_NETLIST, else the newest build/flow/STAGE/*.v past synthesis, with the
-# scan stage's chain report or SCAN_CHAIN_REPORT
+# scan stage's chain report or SCAN_CHAIN_REPORT. GATE_ROOT holds the benches and scripts that run them.
 GATE_DIR ?= build/gate
+GATE_ROOT ?= .
 GATE_NETLIST ?=
 SCAN_CHAIN_REPORT ?=
 export SCAN_CHAIN_REPORT
@@ -241,16 +242,16 @@ export SCAN_CHAIN_REPORT
 gate: scan-flush reset-x bist-netlist
 
 scan-flush:
-	$(PYTHON) scripts/scan_flush.py $(GATE_NETLIST) --out $(GATE_DIR)/scan_flush
+	$(PYTHON) $(GATE_ROOT)/scripts/scan_flush.py $(GATE_NETLIST) --out $(GATE_DIR)/scan_flush
 reset-x:
-	$(PYTHON) scripts/reset_x.py $(GATE_NETLIST) --out $(GATE_DIR)/reset_x
+	$(PYTHON) $(GATE_ROOT)/scripts/reset_x.py $(GATE_NETLIST) --out $(GATE_DIR)/reset_x
 bist-netlist:
-	$(PYTHON) scripts/bist_netlist.py $(GATE_NETLIST) --out $(GATE_DIR)/bist_netlist
+	$(PYTHON) $(GATE_ROOT)/scripts/bist_netlist.py $(GATE_NETLIST) --out $(GATE_DIR)/bist_netlist
 
 # each check on a damaged copy of the netlist: it must fail, and its report must hold the lines given
 gate_fault = mkdir -p $(GATE_DIR)/faults; \
-  $(PYTHON) tests/faults/$(1).py $(GATE_DIR)/faults/$(1).v $(GATE_NETLIST); \
-  if $(PYTHON) scripts/$(2).py $(GATE_DIR)/faults/$(1).v --out $(GATE_DIR)/faults/$(1) > $(GATE_DIR)/faults/$(1).log; then \
+  $(PYTHON) $(GATE_ROOT)/tests/faults/$(1).py $(GATE_DIR)/faults/$(1).v $(GATE_NETLIST); \
+  if $(PYTHON) $(GATE_ROOT)/scripts/$(2).py $(GATE_DIR)/faults/$(1).v --out $(GATE_DIR)/faults/$(1) > $(GATE_DIR)/faults/$(1).log; then \
     cat $(GATE_DIR)/faults/$(1).log; echo "$(2) passed the damaged netlist $(1)"; exit 1; fi; \
   for line in $(3); do \
     if ! grep -E "$$line" $(GATE_DIR)/faults/$(1).log; then \
@@ -264,11 +265,13 @@ gate-faults:
 	$(call gate_fault,drop_frame_reset,reset_x,'^X at .* \(in reset\):.* wf_frame')
 	$(call gate_fault,stuck_sram_output,bist_netlist,'^BIST FAIL: BIST_FAIL_MAP 0b0100000')
 	$(call gate_fault,bist_men_on_edge,bist_netlist,'^BIST QUIET FAIL: .*u_map_ram1.* 0 cycles after A_BIST_EN went 1' '^BIST QUIET FAIL: .*u_map_ram1.* before A_BIST_EN went 0' '^BIST FAIL: quiet cycles around A_BIST_EN')
-	$(call gate_fault,bridge_sram_output,bist_netlist,'^BIST BACKGROUND solid: PASS' '^BIST BACKGROUND checkerboard: FAIL \(BIST_FAIL_MAP 0b0010000\)' '^BIST FAIL: BIST_FAIL_MAP 0b0010000 with the checkerboard background')
 
 # the scan flush on a routed netlist whose spare scan pair has its multiplexer select moved to a tie net
 gate-pair-fault:
 	$(call gate_fault,break_scan_pair,scan_flush,'^  spare pair at .* not on scan_en' '^CHAIN [0-9] spi_cs_n=1 .*seen never')
 
 # Targets outside the flow. They are kept out of the Makefile so that editing them redoes no layout stage.
-include mk/handoff.mk mk/reports.mk mk/antenna.mk mk/bist.mk
+include mk/handoff.mk mk/reports.mk mk/antenna.mk
+
+# release 1.2: the ECO on this tree's routed layout, its own targets and its sign-off
+include mk/eco.mk

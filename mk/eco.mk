@@ -1,49 +1,80 @@
-# Release 1.2: the memory BIST background select, built as an ECO on release 1.1's routed layout
+# Release 1.2: the memory BIST's checkerboard background as an ECO on release 1.1's routed layout, included by the
+# Makefile
 
-# release 1.1, rebuilt by its own flow from its own commit, and held to the routed DEF of its sign-off run
-BASE_COMMIT = 1fa7f9134eb81a759912a2d5c4f47ae87c2f8880
+# This tree's flow builds release 1.1, which is the ECO's base, and its routed DEF must equal the one that release
+# 1.1 was signed off on. The design change is the patches in eco/, applied to a copy of the tree, and the layout
+# change is scripts/eco_background.py on the base's routed DEF. The copy, the ECO's layout and every check of it live
+# in build/eco, and each ECO target below runs the Makefile's own targets there.
+BASE_FLOW = build/flow
 BASE_DEF_SHA256 = be116c15c72bd4cb6b237e562010421a644d656f95b7912414b4b75ae3ad8f7e
-BASE_DIR = build/base
 BASE_THREADS = 8
-B = $(BASE_DIR)/flow
-ECO_DIR = $(S)/eco
-ROUTED_DB = $(ECO_DIR)/eco.odb
-ROUTED_DEF = $(ECO_DIR)/repair/eco.def
-LAYOUT_BASE = $(B)
-export ROUTED_DB
+ECO_BUILD = build/eco
+ECO_SRC = $(ECO_BUILD)/src
+E = $(ECO_BUILD)/flow
+ECO_DIR = $(E)/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_TREE = Makefile mk tools flow constraints scripts tests tb rtl model design.json
+ECO_RTL = $(ECO_SRC)/rtl/evaporite_pkg.sv $(addprefix $(ECO_SRC)/,$(filter-out rtl/evaporite_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+ECO_SIGNOFF_OUT = build/signoff/evaporite_eco
+ECO_VARS = BUILD_DIR=$(E) RTL="$(ECO_RTL)" ROUTED_DB=$(ECO_DIR)/eco.odb ROUTED_DEF=$(ECO_DIR)/repair/eco.def \
+  ROUTED_NETLIST=$(ECO_DIR)/eco.v LAYOUT_BASE=$(BASE_FLOW) CHAIN_REPORT=$(ECO_DIR)/chains.txt \
+  SCAN_CHAIN_REPORT=$(ECO_DIR)/chains.txt VIEWS_DIR=$(ECO_BUILD)/views COMMITTED_VIEWS=eco/views \
+  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) GATE_DIR=$(ECO_BUILD)/gate GATE_ROOT=$(ECO_SRC)
+ECO_MAKE = $(MAKE) --no-print-directory $(ECO_VARS)
 
-.PHONY: base check-base eco eco-timing
-$(BASE_DIR)/src/Makefile:
-	rm -rf $(BASE_DIR)/src && mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+.PHONY: base check-base eco-src eco-synth eco eco-final eco-views eco-update-views eco-picture eco-timing signoff \
+  eco-signoff-run eco-gate-faults bist-bridge-rtl bist-bridge-netlist eco-connections
 
-base: $(BASE_DIR)/src/Makefile
-	$(MAKE) --no-print-directory -C $(BASE_DIR)/src route BUILD_DIR=$(abspath $(B)) FLOW_THREADS=$(BASE_THREADS)
+# release 1.1, rebuilt by this tree's flow at the thread count of its sign-off run
+base:
+	$(MAKE) --no-print-directory route BUILD_DIR=$(BASE_FLOW) FLOW_THREADS=$(BASE_THREADS)
 	$(MAKE) --no-print-directory check-base
 
 check-base:
-	@if echo "$(BASE_DEF_SHA256)  $(B)/route/route.def" | sha256sum --check --status; then \
+	@if echo "$(BASE_DEF_SHA256)  $(BASE_FLOW)/route/route.def" | sha256sum --check --status; then \
 	  echo "base: routed DEF equals release 1.1's ($(BASE_DEF_SHA256))"; \
-	else echo "base: $(B)/route/route.def differs from release 1.1's routed DEF"; sha256sum $(B)/route/route.def; exit 1; fi
+	else echo "base: $(BASE_FLOW)/route/route.def differs from release 1.1's routed DEF"; \
+	  sha256sum $(BASE_FLOW)/route/route.def; exit 1; fi
 
-# the ECO: cells and connections, then the changed nets routed with every other wire held
+# The copy is made afresh each time. A patch that needs an offset or fuzz, or is already in, stops the build.
+eco-src:
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch -i "$$(realpath $$patch)" \
+	    > $(ECO_BUILD)/patch.log 2>&1 || { cat $(ECO_BUILD)/patch.log; echo "eco: $$patch does not apply"; exit 1; }; \
+	  if grep -E -i "offset|fuzz|reversed|ignored|hunk .*failed" $(ECO_BUILD)/patch.log; then \
+	    echo "eco: $$patch does not apply exactly"; exit 1; fi; \
+	  sed "s|^|$$patch: |" $(ECO_BUILD)/patch.log; \
+	done
+
+# synthesis of the patched RTL, which equivalence holds the ECO's netlist to
+eco-synth: eco-src
+	$(ECO_MAKE) synth
+
+# the ECO's layout: cells and connections, the changed nets routed with every other wire held, antenna repair
+eco: base
+	$(ECO_MAKE) $(ECO_DIR)/eco.odb
+
+# The steps run in the ECO's own make, where S is $(E).
 ECO_RUN = PYTHONHASHSEED=0 openroad -python -exit -no_splash scripts/eco_background.py
 ECO_LEFS = $(foreach lef,$(LEF_FILES),--lef $(lef))
 # The router repeats its result exactly only at a fixed thread count.
 ECO_THREADS = 8
-$(ECO_DIR)/inputs.sha: base FORCE
-	@$(STAMP) $@ $(B)/route/route.def $(B)/scan/chains.txt scripts/eco_background.py mk/eco.mk $(SETTINGS)
+$(ECO_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(BASE_FLOW)/route/route.def $(BASE_FLOW)/scan/chains.txt scripts/eco_background.py mk/eco.mk $(SETTINGS)
 $(ECO_DIR)/patched.def: $(ECO_DIR)/inputs.sha
-	mkdir -p $(ECO_DIR)
-	$(ECO_RUN) edit --base $(B)/route/route.def --chains $(B)/scan/chains.txt $(ECO_LEFS) --reach $(SPARE_REACH) --out $@ \
-	  --report $(ECO_DIR)/edit.json > $(ECO_DIR)/edit.log 2>&1 || (tail -20 $(ECO_DIR)/edit.log; exit 1)
+	$(ECO_RUN) edit --base $(BASE_FLOW)/route/route.def --chains $(BASE_FLOW)/scan/chains.txt $(ECO_LEFS) \
+	  --reach $(SPARE_REACH) --out $@ --report $(ECO_DIR)/edit.json > $(ECO_DIR)/edit.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/edit.log; exit 1)
 	grep "^eco edit" $(ECO_DIR)/edit.log
 $(ECO_DIR)/eco.def: $(ECO_DIR)/patched.def
 	$(ECO_RUN) route --patched $< --report $(ECO_DIR)/edit.json $(ECO_LEFS) --out $@ --threads $(ECO_THREADS) \
 	  --layers $(SIGNAL_LAYERS) --adjustments "$(GRT_ADJUSTMENTS)" --iterations 4 --rounds 5 > $(ECO_DIR)/route.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/route.log; exit 1)
 	grep "^eco route" $(ECO_DIR)/route.log
-# antenna repair on the routed ECO: a diode on each long new net with room for one, routed in a round of its own
+# antenna repair on the routed ECO: diodes on the long new nets, routed in a round of their own
 $(ECO_DIR)/repair/eco.def: $(ECO_DIR)/eco.def
 	mkdir -p $(@D)
 	$(ECO_RUN) repair --patched $< --report $(ECO_DIR)/edit.json $(ECO_LEFS) --out $(@D)/patched.def \
@@ -53,10 +84,18 @@ $(ECO_DIR)/repair/eco.def: $(ECO_DIR)/eco.def
 	  --layers $(SIGNAL_LAYERS) --adjustments "$(GRT_ADJUSTMENTS)" --iterations 4 --rounds 5 > $(@D)/route.log 2>&1 \
 	  || (tail -20 $(@D)/route.log; exit 1)
 	grep "^eco route" $(@D)/route.log
+$(ECO_DIR)/eco.odb $(ECO_DIR)/eco.v &: $(ECO_DIR)/repair/eco.def flow/eco.tcl
+	$(call layout_stage,eco,ECO_DEF=$(ECO_DIR)/repair/eco.def ECO_OUT=$(ECO_DIR))
 
-$(ROUTED_DB) $(ECO_DIR)/eco.v &: $(ROUTED_DEF) flow/eco.tcl
-	$(call layout_stage,eco,ECO_DEF=$(ROUTED_DEF) ECO_OUT=$(ECO_DIR))
-eco: $(ROUTED_DB)
+# GDS, hand-off views and picture of the ECO's layout; eco-update-views copies the small views to eco/views
+eco-final: eco
+	$(ECO_MAKE) final
+eco-views: eco-final
+	$(ECO_MAKE) views
+eco-update-views: eco-final
+	$(ECO_MAKE) update-views
+eco-picture: eco-final
+	$(ECO_MAKE) picture-final
 
 # setup and hold through the ECO's nets: the placed patch at the fast corner in shift mode before routing, and the
 # routed ECO at each corner in each mode, one session each
@@ -74,14 +113,66 @@ $(ECO_DIR)/timing/placed_%.json: $(ECO_DIR)/patched.def
 	$(ECO_TIMING) --patched $< $(foreach lib,$(VIEW_LIBS_$(CORNER_NAME_$(call eco_corner,placed_$*))),--lib $(lib)) \
 	  --corner $(call eco_corner,placed_$*) --sdc constraints/$(call eco_mode,placed_$*).sdc --out $@ > $(@:.json=.log) 2>&1 \
 	  || (tail -5 $(@:.json=.log); exit 1)
-$(ECO_DIR)/timing/routed_%.json: $(ROUTED_DEF)
+$(ECO_DIR)/timing/routed_%.json: $(ECO_DIR)/repair/eco.def
 	mkdir -p $(@D)
 	$(ECO_TIMING) --patched $< --routed $(foreach lib,$(VIEW_LIBS_$(CORNER_NAME_$(call eco_corner,routed_$*))),--lib $(lib)) \
 	  --corner $(call eco_corner,routed_$*) --sdc constraints/$(call eco_mode,routed_$*).sdc --out $@ > $(@:.json=.log) 2>&1 \
 	  || (tail -5 $(@:.json=.log); exit 1)
 
-eco-timing: $(ROUTED_DB)
+eco-timing: $(ECO_DIR)/repair/eco.def
 	rm -rf $(ECO_DIR)/timing
 	$(MAKE) --no-print-directory -j 4 $(foreach run,$(ECO_TIMING_RUNS),$(ECO_DIR)/timing/$(run).json)
 	$(ECO_RUN) timing-summary $(foreach run,$(ECO_TIMING_RUNS),--result $(ECO_DIR)/timing/$(run).json) \
 	  --out $(ECO_DIR)/timing/summary.txt
+
+# Memory BIST against a bridge between two data outputs of one macro, with the patched benches. Bits 4 and 5 of map
+# bank 1's A_DOUT are joined as a wired-AND. Solid data never tells the two bits apart, so the solid run must pass,
+# and the checkerboard run must fail with map bank 1 alone in BIST_FAIL_MAP. Both targets print both runs' results
+# and fail on any other outcome, the quiet-cycle monitor included. Make the copy first (make eco-src).
+BRIDGE_MAP = 0b0010000
+bist-bridge-rtl:
+	$(PYTHON) $(ECO_SRC)/scripts/bist_netlist.py --rtl --fault $(ECO_SRC)/tb/gate/bist_bridge_rtl.sv \
+	  --expect-map checkerboard=$(BRIDGE_MAP) --out $(ECO_BUILD)/gate/bist_bridge_rtl
+
+bist-bridge-netlist:
+	mkdir -p $(ECO_BUILD)/gate/bist_bridge_netlist
+	$(PYTHON) $(ECO_SRC)/tests/faults/bridge_sram_output.py $(ECO_BUILD)/gate/bist_bridge_netlist/bridged.v $(GATE_NETLIST)
+	$(PYTHON) $(ECO_SRC)/scripts/bist_netlist.py $(ECO_BUILD)/gate/bist_bridge_netlist/bridged.v \
+	  --expect-map checkerboard=$(BRIDGE_MAP) --out $(ECO_BUILD)/gate/bist_bridge_netlist
+
+# the gate-level checks' damaged netlists, and the bridge, which the BIST must find only with the checkerboard
+eco-gate-faults: gate-faults
+	$(call gate_fault,bridge_sram_output,bist_netlist,'^BIST BACKGROUND solid: PASS' '^BIST BACKGROUND checkerboard: FAIL \(BIST_FAIL_MAP 0b0010000\)' '^BIST FAIL: BIST_FAIL_MAP 0b0010000 with the checkerboard background')
+
+# Sign-off of release 1.2: the base, the patched copy and its synthesis, the ECO's layout, then the sign-off command
+# on the ECO's configuration and the project's own checks on the ECO's layout, and the base's digest again. Every
+# part runs, and the target fails if any part failed.
+signoff: base eco-src
+	$(ECO_MAKE) eco-signoff-run
+	$(MAKE) --no-print-directory check-base
+
+eco-signoff-run: $(S)/final/evaporite.gds $(S)/synth/synth.v
+	failed=""; \
+	$(MAKE) views || failed="$$failed views"; \
+	( $(MAKE) antenna-gds > $(ANTENNA_LOG) 2>&1 ) & antenna=$$!; \
+	signoff run signoff/evaporite_eco.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	wait $$antenna || failed="$$failed antenna-gds"; tail -40 $(ANTENNA_LOG); \
+	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) port-timing || failed="$$failed port-timing"; \
+	$(MAKE) check-bond-pad || failed="$$failed check-bond-pad"; \
+	$(MAKE) check-final || failed="$$failed check-final"; \
+	$(MAKE) check-final-fault || failed="$$failed check-final-fault"; \
+	$(MAKE) eco-timing || failed="$$failed eco-timing"; \
+	$(MAKE) spares-used-fault || failed="$$failed spares-used-fault"; \
+	$(MAKE) scan-pair-fault || failed="$$failed scan-pair-fault"; \
+	$(MAKE) gate GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed gate"; \
+	$(MAKE) eco-gate-faults GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed eco-gate-faults"; \
+	$(MAKE) gate-pair-fault GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed gate-pair-fault"; \
+	$(MAKE) bist-bridge-rtl || failed="$$failed bist-bridge-rtl"; \
+	$(MAKE) bist-bridge-netlist GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed bist-bridge-netlist"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: all passed"
+
+# the ECO's changed connections as a list for its run record: make eco-connections RUN=NAME
+eco-connections: $(ECO_DIR)/edit.json
+	@if [ -z "$(RUN)" ]; then echo "make eco-connections RUN=NAME: name the ECO's run"; exit 1; fi
+	$(PYTHON) scripts/eco_connections.py $< --run $(RUN) --out runs/$(RUN)-connections.txt

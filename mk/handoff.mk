@@ -22,7 +22,7 @@ export VIEWS_DIR
 
 # The small views are committed in COMMITTED_VIEWS, and the sign-off run holds them to the ones built here
 # ([[rebuilt]] in the sign-off configuration). 'make update-views' copies them after a change of the layout.
-COMMITTED_VIEWS = views
+COMMITTED_VIEWS ?= views
 SMALL_VIEWS = lef/evaporite.lef $(foreach corner,$(VIEW_CORNERS),lib/evaporite_$(corner).lib) \
   sdc/func.sdc sdc/mbist.sdc sdc/shift.sdc spares.csv scan_chains.txt pad_map.csv
 
@@ -41,7 +41,7 @@ update-views: views
 # The views take the layout as build/flow holds it and never run the flow: a content stamp of the routed
 # layout stands for it as their input.
 $(V)/layout.sha: FORCE
-	@$(STAMP) $@ $(ROUTED_DB) $(S)/final/evaporite.def $(S)/final/evaporite.gds $(ECO_DIR)/chains.txt
+	@$(STAMP) $@ $(ROUTED_DB) $(S)/final/evaporite.def $(S)/final/evaporite.gds $(CHAIN_REPORT)
 
 $(V)/MANIFEST.txt: $(VIEW_FILES) scripts/views.py
 	$(PYTHON) scripts/views.py manifest $(VIEW_FILES) $(V)/spares.txt $(V)/verilog/physical_cells.txt \
@@ -61,7 +61,7 @@ $(V)/lef/evaporite.lef $(V)/verilog/evaporite.v $(V)/verilog/evaporite_physical.
 
 # scan chain order, traced in the routed database and held to the scan stage's chain report
 $(V)/scan_chains.txt: $(V)/layout.sha flow/views.tcl flow/common.tcl
-	$(call view_session,chains,VIEW_STEP=chains VIEW_LIB_FILES="$(LIB_FILES)" VIEW_CHAIN_REPORT=$(ECO_DIR)/chains.txt)
+	$(call view_session,chains,VIEW_STEP=chains VIEW_LIB_FILES="$(LIB_FILES)" VIEW_CHAIN_REPORT=$(CHAIN_REPORT))
 	grep "^scan chain" $(V)/logs/chains.log
 
 # each mode's constraints as used for sign-off, and the functional ones without the driving cell for the models
@@ -123,7 +123,7 @@ spares-used-fault:
 # the scan order check on a chain report with a wrong count
 scan-order-fault:
 	mkdir -p $(V)/fault
-	sed -E '2s/^( *[0-9]+ +)([0-9]+)/\1999/' $(ECO_DIR)/chains.txt > $(V)/fault/chains.txt
+	sed -E '2s/^( *[0-9]+ +)([0-9]+)/\1999/' $(CHAIN_REPORT) > $(V)/fault/chains.txt
 	if ( $(call view_session,chains_fault,VIEW_STEP=chains VIEW_LIB_FILES="$(LIB_FILES)" \
 	  VIEW_CHAIN_REPORT=$(V)/fault/chains.txt VIEWS_DIR=$(V)/fault) ); then \
 	  echo "the scan order check passed a wrong chain report"; exit 1; \
@@ -134,12 +134,12 @@ scan-order-fault:
 PAIR_FAULT = $(V)/fault/pair
 scan-pair-fault:
 	mkdir -p $(PAIR_FAULT)/route
-	$(PYTHON) tests/faults/break_scan_pair.py $(PAIR_FAULT)/route/route.v $(ECO_DIR)/eco.v \
+	$(PYTHON) tests/faults/break_scan_pair.py $(PAIR_FAULT)/route/route.v $(ROUTED_NETLIST) \
 	  --def $(S)/final/evaporite.def $(PAIR_FAULT)/route/route.def
 	LAYOUT_DEF=$(PAIR_FAULT)/route/route.def LAYOUT_DB=$(PAIR_FAULT)/route/route.odb \
 	  $(PNR_RUN) -log $(PAIR_FAULT)/layout_db.log tests/faults/layout_db.tcl > /dev/null
 	if ( $(call view_session,chains_pair_fault,VIEW_STEP=chains VIEW_LIB_FILES="$(LIB_FILES)" \
-	  VIEW_CHAIN_REPORT=$(ECO_DIR)/chains.txt VIEWS_DIR=$(PAIR_FAULT) ROUTED_DB=$(PAIR_FAULT)/route/route.odb) ); then \
+	  VIEW_CHAIN_REPORT=$(CHAIN_REPORT) VIEWS_DIR=$(PAIR_FAULT) ROUTED_DB=$(PAIR_FAULT)/route/route.odb) ); then \
 	  echo "the scan order check passed a broken spare pair"; exit 1; fi
 	grep -E "FLOW ERROR: scan chain [0-9]+: spare pair at .* not on scan_en" $(V)/logs/chains_pair_fault.log
 	echo "the scan order check failed the broken spare pair, as it should"

@@ -104,9 +104,3 @@ map-read-proof:
 	rm -rf $(FORMAL_DIR)/map_read_register_*
 	cd tests/formal && for task in proof from_reset no_bist_reads; do \
 	  sby -f map_read_register.sby -d $(abspath $(FORMAL_DIR))/map_read_register_$$task $$task || exit 1; done
-
-# the ECO's changed connections as a list for its run record: make eco-connections RUN=NAME
-.PHONY: eco-connections
-eco-connections: $(ECO_DIR)/edit.json
-	@if [ -z "$(RUN)" ]; then echo "make eco-connections RUN=NAME: name the ECO's run"; exit 1; fi
-	$(PYTHON) scripts/eco_connections.py $< --run $(RUN) --out runs/$(RUN)-connections.txt

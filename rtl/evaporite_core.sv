@@ -202,7 +202,6 @@ module evaporite_core
 
   // memory BIST bus
   logic        bist_start;
-  logic        bist_background;
   logic        bist_busy;
   logic        bist_done;
   logic        bist_fail;
@@ -547,7 +546,6 @@ module evaporite_core
     .avg_drop_event   (avg_drop_event),
     .frame_done_event (frame_done),
     .bist_start       (bist_start),
-    .bist_background  (bist_background),
     .bist_busy        (bist_busy),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
@@ -559,7 +557,6 @@ module evaporite_core
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .start     (bist_start),
-    .background (bist_background),
     .busy      (bist_busy),
     .done      (bist_done),
     .fail      (bist_fail),

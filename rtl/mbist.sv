@@ -2,15 +2,13 @@
 //
 // On start we wait 16 cycles for the datapath, already in soft reset, to let go of the memories,
 // then raise bist_en and run up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0) with
-// solid backgrounds, or with the odd bits of every word inverted (checkerboard) while background is
-// set, one operation a cycle. bist_men stays low in the cycle before and the cycle
+// solid backgrounds, one operation a cycle. bist_men stays low in the cycle before and the cycle
 // after each change of bist_en. Every read is compared two cycles later, when the read register
 // beside the macro holds it, and a mismatch sets that memory's bit in fail_map.
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic        background,
   output logic        busy,
   output logic        done,
   output logic        fail,
@@ -57,7 +55,6 @@ module mbist (
   logic [1:0]  check_valid;
   logic [1:0]  check_bit;
   logic [6:0]  mismatch;
-  logic [63:0] odd_mask;
 
   // March C- elements: 0 and 5 have one operation, the others a read and then a write.
   // Elements 3 and 4 run down the addresses. Reads expect 1 in elements 2 and 4, writes store 1
@@ -156,9 +153,7 @@ module mbist (
     end
   end
 
-  // The checkerboard inverts the odd bits after write_bit, and the read check inverts the same bits of
-  // each read register ahead of the compare, so that both backgrounds share one compare.
-  assign bist_din = {32{write_bit ^ background, write_bit}};
+  assign bist_din = {64{write_bit}};
 
   // read check, aligned with the read register two cycles after the read
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,15 +166,13 @@ module mbist (
     end
   end
 
-  assign odd_mask = {32{background, 1'b0}};
-
-  assign mismatch[0] = (dly_dout  ^ odd_mask[31:0]) != {32{check_bit[1]}};
-  assign mismatch[1] = (sub0_dout ^ odd_mask)       != {64{check_bit[1]}};
-  assign mismatch[2] = (sub1_dout ^ odd_mask)       != {64{check_bit[1]}};
-  assign mismatch[3] = (map0_dout ^ odd_mask[31:0]) != {32{check_bit[1]}};
-  assign mismatch[4] = (map1_dout ^ odd_mask[31:0]) != {32{check_bit[1]}};
-  assign mismatch[5] = (map2_dout ^ odd_mask[31:0]) != {32{check_bit[1]}};
-  assign mismatch[6] = (map3_dout ^ odd_mask[31:0]) != {32{check_bit[1]}};
+  assign mismatch[0] = dly_dout  != {32{check_bit[1]}};
+  assign mismatch[1] = sub0_dout != {64{check_bit[1]}};
+  assign mismatch[2] = sub1_dout != {64{check_bit[1]}};
+  assign mismatch[3] = map0_dout != {32{check_bit[1]}};
+  assign mismatch[4] = map1_dout != {32{check_bit[1]}};
+  assign mismatch[5] = map2_dout != {32{check_bit[1]}};
+  assign mismatch[6] = map3_dout != {32{check_bit[1]}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

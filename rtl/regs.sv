@@ -67,7 +67,6 @@ module regs
   input  logic        avg_drop_event,
   input  logic        frame_done_event,
   output logic        bist_start,
-  output logic        bist_background,
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic        bist_fail,
@@ -210,17 +209,6 @@ module regs
       bist_start <= 1'b0;
     end else begin
       bist_start <= bist_request;
-    end
-  end
-
-  // Background select of the BIST run, bit 1 of the accepted BIST_START write. It is loaded only when a
-  // start is accepted, so it holds through the run, and only rst_n clears it: the start itself raises
-  // soft reset, which must not clear it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_background <= 1'b0;
-    end else if (bist_request) begin
-      bist_background <= wr_data[1];
     end
   end
 
@@ -516,7 +504,6 @@ module regs
       ADDR_STATUS:          rd_data = status_value;
       ADDR_IRQ_ENABLE:      rd_data = {23'd0, irq_enable};
       ADDR_COMMIT:          rd_data = {31'd0, commit_pending};
-      ADDR_BIST_START:      rd_data = {30'd0, bist_background, 1'b0};
       ADDR_SUB_LEN:         rd_data = {19'd0, sub_len_shadow};
       ADDR_AVG_M:           rd_data = {24'd0, avg_m_shadow};
       ADDR_SHIFTS:          rd_data = {11'd0, out_shift_shadow, 4'd0, pwr_shift_shadow, 5'd0, sub_shift_shadow};

@@ -6,13 +6,6 @@ synth = "build/flow/synth/synth.v"
 def = "build/flow/final/evaporite.def"
 gds = "build/flow/final/evaporite.gds"
 
-# Release 1.2 is an ECO on release 1.1's routed layout, rebuilt from its commit. The compares of the memory BIST are
-# reductions with no per-bit point, so the checkerboard needs new gates in free row space: an all-layer ECO. Its new
-# cells take the place of decap and filler cells, which the placement check does not count.
-[frozen]
-start = "build/base/flow/route/route.def"
-keep = ["placement", "pins", "outline"]
-
 # The pad ring's views join the kit's: the layout holds pads, corners and pad fillers.
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
