@@ -74,11 +74,12 @@ $(ECO_DIR)/eco.def: $(ECO_DIR)/patched.def
 	  --layers $(SIGNAL_LAYERS) --adjustments "$(GRT_ADJUSTMENTS)" --iterations 4 --rounds 5 > $(ECO_DIR)/route.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/route.log; exit 1)
 	grep "^eco route" $(ECO_DIR)/route.log
-# antenna repair on the routed ECO: diodes on the long new nets, routed in a round of their own
+# antenna repair on the routed ECO: a diode beside each gate that the router's antenna check names, and on each
+# long new net, routed in a round of their own
 $(ECO_DIR)/repair/eco.def: $(ECO_DIR)/eco.def
 	mkdir -p $(@D)
-	$(ECO_RUN) repair --patched $< --report $(ECO_DIR)/edit.json $(ECO_LEFS) --out $(@D)/patched.def \
-	  --repair-report $(@D)/edit.json > $(@D)/repair.log 2>&1 || (tail -20 $(@D)/repair.log; exit 1)
+	$(ECO_RUN) repair --patched $< --report $(ECO_DIR)/edit.json --antennas $(ECO_DIR)/antennas.txt $(ECO_LEFS) \
+	  --out $(@D)/patched.def --repair-report $(@D)/edit.json > $(@D)/repair.log 2>&1 || (tail -20 $(@D)/repair.log; exit 1)
 	grep "^eco repair" $(@D)/repair.log
 	$(ECO_RUN) route --patched $(@D)/patched.def --report $(@D)/edit.json $(ECO_LEFS) --out $@ --threads $(ECO_THREADS) \
 	  --layers $(SIGNAL_LAYERS) --adjustments "$(GRT_ADJUSTMENTS)" --iterations 4 --rounds 5 > $(@D)/route.log 2>&1 \

@@ -22,6 +22,7 @@ MEMORIES = ["u_dly.u_dly_ram", "u_sub_banks.u_sub_ram0", "u_sub_banks.u_sub_ram1
 ADDR_BIST_START = 0x05
 FANOUT_LIMIT = 8
 REMOVABLE = re.compile(r"sg13g2_(decap|fill)_\d+$")
+FILLER = re.compile(r"sg13g2_fill_\d+$")
 SPARE_CELL = re.compile(r"spare_(\d+)_(\d+)$")
 SPARE_TIE = re.compile(r"spare_\d+_low\d+$")
 BUFFERS = re.compile(r"sg13g2_(buf|inv|dlygate\w*|clkbuf|clkinv)_\d+$")
@@ -104,11 +105,16 @@ class Rows:
         self.site = block.getRows()[0].getSite().getWidth()
         self.removed = []
         self.refill = 0
+        self.kept = []
 
         # Metal2 wiring of the routed nets, which the router will hold as it lies: a new cell goes only where none
         # crosses it, so that its pins can be reached
         self.margin = block.getDbUnitsPerMicron() * 3 // 10
         self.bins = defaultdict(list)
+
+        # Metal1 and Via1 of the signal nets, which a decap must keep its Metal1 clear of
+        self.spacing = block.getDb().getTech().findLayer("Metal1").getSpacing()
+        self.metal1 = defaultdict(list)
         paths = odb.dbWirePathItr()
         path = odb.dbWirePath()
         step = odb.dbWirePathShape()
@@ -116,23 +122,23 @@ class Rows:
             wire = net.getWire()
             if wire is None:
                 continue
-            for layer, x0, y0, x1, y1 in rectangles.get(net.getName(), []):
-                if layer == "Metal2":
-                    for column in range(x0 // BIN, x1 // BIN + 1):
-                        self.bins[column].append((x0, y0, x1, y1))
+            shapes = list(rectangles.get(net.getName(), []))
             paths.begin(wire)
             while paths.getNextPath(path):
                 while paths.getNextShape(step):
                     shape = step.shape
                     if shape.isVia():
                         via = shape.getTechVia() or shape.getVia()
-                        if via is None or via.getName().split("_")[0] not in ("Via1", "Via2"):
-                            continue
-                    elif shape.getTechLayer().getName() != "Metal2":
-                        continue
-                    box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                    for column in range(box[0] // BIN, box[2] // BIN + 1):
-                        self.bins[column].append(box)
+                        layer = via.getName().split("_")[0] if via else None
+                    else:
+                        layer = shape.getTechLayer().getName()
+                    shapes.append((layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+            for layer, x0, y0, x1, y1 in shapes:
+                for column in range(x0 // BIN, x1 // BIN + 1):
+                    if layer in ("Metal2", "Via1", "Via2"):
+                        self.bins[column].append((x0, y0, x1, y1))
+                    if layer in ("Metal1", "Via1"):
+                        self.metal1[column].append((x0, y0, x1, y1, net.getName()))
 
     def clear(self, x0, y0, x1, y1):
         x0 -= self.margin
@@ -144,6 +150,16 @@ class Rows:
                 if bx0 < x1 and bx1 > x0 and by0 < y1 and by1 > y0:
                     return False
         return True
+
+    def wired(self, x0, y0, x1, y1):
+        """The signal net with Metal1 or Via1 within Metal1 spacing of this box, if any."""
+        x0 -= self.spacing
+        x1 += self.spacing
+        for column in range(x0 // BIN, x1 // BIN + 1):
+            for bx0, by0, bx1, by1, name in self.metal1[column]:
+                if bx0 < x1 and bx1 > x0 and by0 < y1 and by1 > y0:
+                    return name
+        return None
 
     def runs(self, row_y):
         merged = []
@@ -193,6 +209,18 @@ class Rows:
                 odb.dbInst_destroy(inst)
             else:
                 kept.append(cell)
+
+        # each gap joined with the filler beside it, so that decap goes wherever it fits
+        for index, (start, end) in enumerate(gaps):
+            for cell in reversed(kept[:]):
+                if cell[1] == start and FILLER.match(cell[2].getMaster().getName()):
+                    start = cell[0]
+                    self.drop(cell, kept)
+            for cell in kept[:]:
+                if cell[0] == end and FILLER.match(cell[2].getMaster().getName()):
+                    end = cell[1]
+                    self.drop(cell, kept)
+            gaps[index] = (start, end)
         for gap in gaps:
             for filler in self.fill_gap(row, *gap):
                 box = filler.getBBox()
@@ -201,25 +229,52 @@ class Rows:
         self.cells[row_y] = kept
         return at, row_y, row.getOrient()
 
+    def drop(self, cell, kept):
+        self.removed.append((cell[2].getName(), cell[2].getMaster().getName()))
+        odb.dbInst_destroy(cell[2])
+        kept.remove(cell)
+
     def fill_gap(self, row, x0, x1):
+        """Decap wherever one fits clear of signal Metal1, and filler in the rest."""
+        if (x1 - x0) % self.site:
+            sys.exit(f"eco: a gap of {x1 - x0} dbu is not a whole number of sites")
         db = self.block.getDb()
+        y = row.getBBox().yMin()
+        decaps = [db.findMaster(name) for name in ("sg13g2_decap_8", "sg13g2_decap_4")]
+        fills = [db.findMaster(name) for name in ("sg13g2_fill_2", "sg13g2_fill_1")]
         fillers = []
         x = x0
-        for name in ("sg13g2_decap_8", "sg13g2_decap_4", "sg13g2_fill_2", "sg13g2_fill_1"):
-            master = db.findMaster(name)
-            while x + master.getWidth() <= x1:
-                inst = odb.dbInst_create(self.block, master, f"{self.fill_prefix}_{self.refill}")
-                self.refill += 1
-                inst.setOrient(row.getOrient())
-                inst.setLocation(x, row.getBBox().yMin())
-                inst.setPlacementStatus("PLACED")
-                for pin, net in (("VDD", "VDD"), ("VSS", "VSS")):
-                    inst.findITerm(pin).connect(self.block.findNet(net))
-                fillers.append(inst)
-                x += master.getWidth()
-        if x != x1:
-            sys.exit(f"eco: a gap of {x1 - x0} dbu is not a whole number of sites")
+        while x < x1:
+            fitting = [master for master in decaps if x + master.getWidth() <= x1]
+            nets = [self.wired(x, y, x + master.getWidth(), y + master.getHeight()) for master in fitting]
+            clear = [master for master, net in zip(fitting, nets) if net is None]
+            if clear:
+                master = clear[0]
+            elif fitting:
+                # A routed signal has Metal1 here, which a decap's own Metal1 would meet, so the site keeps filler.
+                master = fills[-1]
+                if self.kept and self.kept[-1][1:3] == [x, y]:
+                    self.kept[-1][1] = x + master.getWidth()
+                else:
+                    self.kept.append([x, x + master.getWidth(), y, nets[-1]])
+            else:
+                master = next(master for master in fills if x + master.getWidth() <= x1)
+            inst = odb.dbInst_create(self.block, master, f"{self.fill_prefix}_{self.refill}")
+            self.refill += 1
+            inst.setOrient(row.getOrient())
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("PLACED")
+            for pin, net in (("VDD", "VDD"), ("VSS", "VSS")):
+                inst.findITerm(pin).connect(self.block.findNet(net))
+            fillers.append(inst)
+            x += master.getWidth()
         return fillers
+
+    def print_kept(self, step):
+        dbu = self.block.getDbUnitsPerMicron()
+        for x0, x1, y, net in self.kept:
+            print(f"eco {step}: filler kept at ({x0 / dbu:.2f}, {y / dbu:.2f}), {(x1 - x0) / dbu:.2f} um, "
+                  f"beside Metal1 of {net}")
 
 
 class Eco:
@@ -753,6 +808,7 @@ def edit(args):
     report["cells_added"] = eco.cells
     report["cells_removed"] = rows.removed
     report["fill_added"] = rows.refill
+    report["fill_kept"] = rows.kept
     report["spares_used"] = {flop.getName(): "background register", scan_mux.getName(): "scan multiplexer"}
     report["changed_nets"] = sorted(eco.changed)
     report["new_nets"] = sorted(eco.nets)
@@ -768,9 +824,11 @@ def edit(args):
     report["register"]["chain"] = int(joined)
     with open(args.report, "w") as stream:
         json.dump(report, stream, indent=1)
+    rows.print_kept("edit")
     print(f"eco edit: {len(eco.cells)} cells added, {len(rows.removed)} decap and filler cells removed, "
-          f"{rows.refill} refilled, {len(eco.changed)} nets changed, {len(report['changed_instances'])} instances "
-          f"reconnected, clock leaf {leaf.getName()} with {leaf_sinks} sinks before")
+          f"{rows.refill} refilled, {len(rows.kept)} spots kept as filler, {len(eco.changed)} nets changed, "
+          f"{len(report['changed_instances'])} instances reconnected, clock leaf {leaf.getName()} with {leaf_sinks} "
+          f"sinks before")
 
 
 PATCH = re.compile(r"(\w+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
@@ -854,34 +912,67 @@ def net_entries(path, wanted=None):
     return head, entries, order, tail
 
 
+def antenna_violations(path):
+    """The worst violated ratio at each gate pin, by net, from the router's antenna report."""
+    worst = defaultdict(dict)
+    net = pin = None
+    ratio = 0.0
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if line.startswith("Net:"):
+                net = words[1]
+            elif words[:1] == ["Pin:"]:
+                pin = plain(words[1])
+            elif "ratio:" in line and "Required" not in line:
+                ratio = float(words[-1])
+            elif "(VIOLATED)" in line:
+                worst[net][pin] = max(ratio, worst[net].get(pin, 0.0))
+    return worst
+
+
 def repair(args):
-    """A diode on every long new net that can take one more load, beside its load farthest from the driver, as an
-    ECO of the routed layout: the net is left unrouted for a routing round of its own."""
+    """A diode beside the gate of each net that the router's antenna check names, where its worst ratio is, and on
+    every other long new net beside its load farthest from the driver, where the net can take one more load. The nets
+    are left unrouted for a routing round of their own."""
     tech, design, block = open_design(args, args.patched)
     with open(args.report) as stream:
         report = json.load(stream)
     rows = Rows(block, patches(args.patched), "eco_repair_fill")
     eco = Eco(block, rows)
     dbu = block.getDbUnitsPerMicron()
-    for name in report["new_nets"]:
+    violations = antenna_violations(args.antennas)
+    for name in sorted(set(report["new_nets"]) | set(violations)):
         net = block.findNet(name)
-        if net is None or net.getWire() is None or net.getWire().getLength() < args.antenna_length * dbu:
+        if net is None or net.getWire() is None:
+            continue
+        length = net.getWire().getLength() / dbu
+        if name not in violations and length < args.antenna_length:
             continue
         if len(loads(net)) + 1 > FANOUT_LIMIT:
-            print(f"eco repair: {name} is {net.getWire().getLength() / dbu:.0f} um long and has no room for a diode")
+            print(f"eco repair: {name} is {length:.0f} um long and has no room for a diode")
             continue
-        source = iterm_place(driver(net))
-        farthest = max(loads(net), key=lambda iterm: distance(iterm_place(iterm), source))
-        diode = eco.cell(DIODE, "diode", iterm_place(farthest))
+        if name in violations:
+            pin = max(violations[name], key=violations[name].get)
+            target = next(iterm for iterm in loads(net) if f"{plain(iterm.getInst().getName())}/"
+                          f"{iterm.getMTerm().getName()}" == pin)
+            why = f"antenna ratio {violations[name][pin]:.1f} at {pin}"
+        else:
+            source = iterm_place(driver(net))
+            target = max(loads(net), key=lambda iterm: distance(iterm_place(iterm), source))
+            why = f"{length:.0f} um long"
+        diode = eco.cell(DIODE, "diode", iterm_place(target))
         odb.dbWire_destroy(net.getWire())
         eco.connect(diode.findITerm("A"), net)
-        print(f"eco repair: {name}, diode {diode.getName()} beside {farthest.getInst().getName()}")
+        print(f"eco repair: {name}, {why}, diode {diode.getName()} beside {target.getInst().getName()}")
     odb.write_def(block, args.out)
     repaired = {"changed_nets": sorted(eco.changed), "new_nets": [], "cells_added": eco.cells,
-                "cells_removed": rows.removed, "connections": eco.moves}
+                "cells_removed": rows.removed, "fill_kept": rows.kept, "connections": eco.moves}
     with open(args.repair_report, "w") as stream:
         json.dump(repaired, stream, indent=1)
-    print(f"eco repair: {len(eco.cells)} diodes, {len(eco.changed)} nets to route")
+    rows.print_kept("repair")
+    print(f"eco repair: {len(eco.cells)} diodes, {len(eco.changed)} nets to route, {len(rows.kept)} spots kept as "
+          f"filler")
 
 
 def route_round(args):
@@ -987,16 +1078,23 @@ def timing(args):
     tech, design, block = open_design(args, args.patched)
     with open(args.report) as stream:
         report = json.load(stream)
+    spef = os.path.splitext(args.out)[0] + ".spef"
     commands = [f"set_thread_count {args.threads}", "set ::clock_tree_built 1", f"read_sdc {args.sdc}",
                 f"source {args.rc}"]
     if args.routed:
         commands += ["foreach inst [[ord::get_db_block] getInsts] { if {[[$inst getMaster] getName] eq \"%s\"} "
                      "{ odb::dbInst_destroy $inst } }" % args.bondpad,
-                     f"extract_parasitics -ext_model_file {args.rcx}"]
+                     f"extract_parasitics -ext_model_file {args.rcx}",
+                     f"write_spef {spef}", f"read_spef {spef}"]
     else:
         commands += ["estimate_parasitics -placement"]
+    unannotated = "sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end"
+    before = int(re.search(r"Found (\d+) unannotated", design.evalTclString(unannotated)).group(1))
     for command in commands:
         design.evalTclString(command)
+    after = int(re.search(r"Found (\d+) unannotated", design.evalTclString(unannotated)).group(1))
+    if after * 2 > before:
+        sys.exit(f"eco timing: parasitics not read into the timer ({after} of {before} drivers left unannotated)")
     results = {}
     for name in report["new_nets"] + [report["register"]["scan_in_net"]]:
         for kind in ("max", "min"):
@@ -1065,6 +1163,7 @@ def main():
     parser.add_argument("--result", action="append", default=[])
     parser.add_argument("--repair-report", help="report of the repair step (JSON)")
     parser.add_argument("--antenna-length", type=float, default=2000.0, help="um of new net that gets a diode")
+    parser.add_argument("--antennas", help="the router's antenna report of the routed ECO")
     args = parser.parse_args()
     if args.step == "edit":
         edit(args)
