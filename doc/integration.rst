@@ -12,6 +12,16 @@ Every figure names the run that produced it (runs table). Layout figures come
 from the routed layout route-3 and power, drop and timing from release 1.1's
 whole sign-off run signoff-5, which signed the chip off (SIGNOFF PASS).
 
+Release 1.2 adds a checkerboard data background to the memory BIST (section
+Memory BIST on the tester). It is built from release 1.1 by an ECO: the RTL
+and bench changes are patches in ``eco/`` of the repository, applied to a
+copy of the tree, and the layout change is a script on release 1.1's routed
+layout that adds cells only in free row space and re-routes only the nets
+that it changes and a few neighbours. Pads, pins, macros, the power grid and
+every other cell stay where release 1.1 has them, so the pad map and the
+floorplan figures below hold for both releases. Release 1.2's hand-off views
+are under ``eco/views/``, release 1.1's under ``views/``.
+
 Clocks
 ------
 
@@ -443,7 +453,8 @@ wrappers in RTL simulation, and on the netlist by a monitor at the pins of
 every macro in the bench below.
 
 The procedure below is exactly what the netlist simulation of ``make gate``
-does (``tb/gate/bist_tb.sv``, run by ``make bist-netlist``), with
+does on release 1.2's netlist (the patched ``tb/gate/bist_tb.sv``, run by
+``make bist-netlist``), with
 ``spi_sck`` at 15 MHz and 100 ns of ``spi_cs_n`` high between frames. Steps 3
 and 4 only set the datapath running, so that BIST starts against live memory
 traffic, and a tester can leave them out. Steps 5 to 10 run the solid
@@ -597,14 +608,16 @@ closure-antenna).
 Hand-off views
 --------------
 
-``make views`` builds the views of the layout in ``build/flow`` into
-``build/views`` (``VIEWS_DIR``) without running the flow, and lists every
-file with its size in ``MANIFEST.txt``. The small views that the package and
-chip groups take are also committed under ``views/``, and every whole
-sign-off run holds them to the ones just built from the routed layout (the
-check ``rebuilt``), so the committed files are those of the signed-off
-layout. ``make update-views`` copies them there after a change of the
-layout. The GDS, the netlists and the parasitics are built views only.
+``make views`` builds the views of release 1.1's layout in ``build/flow``
+into ``build/views`` (``VIEWS_DIR``) without running the flow, and lists
+every file with its size in ``MANIFEST.txt``; ``make eco-views`` does the
+same for release 1.2's layout in ``build/eco/flow``, into
+``build/eco/views``. The small views that the package and chip groups take
+are also committed, release 1.1's under ``views/`` and release 1.2's under
+``eco/views/``, and every whole sign-off run holds them to the ones just
+built from the routed layout (the check ``rebuilt``), so the committed files
+are those of the signed-off layout. ``make update-views`` and ``make
+eco-update-views`` copy them there after a change of the layout. The GDS, the netlists and the parasitics are built views only.
 
 ==================================== ========= ===========================================================
 File                                 Committed Content

@@ -6,6 +6,11 @@ Evaporite-GRC: the pins, the sample and frame formats, the SPI protocol and the
 register file. Every number that a testbench needs to check the chip is given
 here once. The internal structure is in the specification.
 
+It describes release 1.2. Release 1.1 differs only in ``BIST_START``: bit 1 is
+ignored there, reads return 0, and BIST runs the solid background alone.
+Release 1.2 is built from release 1.1 by the ECO in ``eco/`` of the
+repository.
+
 Pins
 ----
 

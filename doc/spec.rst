@@ -15,6 +15,13 @@ runs at 120 MHz. What the pins, registers and frames look like is defined in
 the Evaporite-GRC interface document; this document explains how the chip
 produces them.
 
+This document describes release 1.2, the chip as released. Release 1.2 adds
+the memory BIST's data background select (section Memory BIST) to release
+1.1. It is built from release 1.1 by an ECO: the RTL and bench changes are
+patches in ``eco/`` of the repository, and the layout change is a script on
+release 1.1's routed layout, so release 1.1 itself is still what ``rtl/``
+holds and the flow builds.
+
 Data flow
 ---------
 
