@@ -10,7 +10,9 @@ registers and frame formats are defined in the Evaporite-GRC interface
 document, and these notes repeat only what the board and the tester need.
 Every figure names the run that produced it (runs table). Layout figures come
 from the routed layout route-3 and power, drop and timing from release 1.1's
-whole sign-off run signoff-5, which signed the chip off (SIGNOFF PASS).
+whole sign-off run signoff-5, which signed release 1.1 off (SIGNOFF PASS).
+Release 1.2's whole run, signoff-7, signed it off too, and its timing and
+power figures equal release 1.1's within a few picoseconds and 0.1 mW.
 
 Release 1.2 adds a checkerboard data background to the memory BIST (section
 Memory BIST on the tester). It is built from release 1.1 by an ECO: the RTL
@@ -541,7 +543,7 @@ background and steps 11 to 16 the checkerboard. Bytes are sent MSB first.
        or after any edge
 
 The bench gives up after 40,000 core cycles without ``BIST_DONE``. On the
-routed netlist of release 1.2's ECO (run eco-1) the polls
+routed netlist of release 1.2's ECO (run signoff-7) the polls
 of steps 6 and 12 saw the result 5,599 and 5,600 core cycles after the start
 frame, because one read frame takes about 400 core cycles at 15 MHz, and the
 monitor saw 233 functional accesses before BIST, 28 edges of ``A_BIST_EN``
@@ -658,7 +660,7 @@ pins are the bond pads. The abstract carries no antenna gate areas.
 ``used`` when one of its inputs is off its group's tie nets or its output
 drives anything, read from the layout's connections, so that no used cell
 looks free to the next ECO. The reach is judged on the groups that still hold
-a free cell of every kind. In release 1.2 (eco-1), 97 groups take 2.23% of
+a free cell of every kind. In release 1.2 (eco-2, signoff-7), 97 groups take 2.23% of
 the other logic cells' area (the rule asks about 2%, held to 1.5% to 3%), the
 ECO used ``spare_44_0`` and ``spare_44_7``, and the farthest logic cell is
 146.3 um from the centre of one of the other 96 groups, against the rule's
@@ -671,18 +673,15 @@ neighbouring group or use new cells.
 Open items
 ----------
 
-- Release 1.1 is signed off by its whole run, signoff-5, with nothing
-  pending. The items below are limits of what was checked, not failures.
+- Release 1.2 is signed off by its whole run, signoff-7, and its release
+  run, with nothing pending; release 1.1 by signoff-5. The items below are
+  limits of what was checked, not failures.
 - There are no ATPG patterns or stuck-at coverage figure for the scan
   chains, because no ATPG tool is installed on the machine that built the
   chip. The chains are flushed on the routed netlist, which shows that they
   shift, not which faults the capture would detect.
-- Release 1.2 adds the checkerboard background as an ECO (run eco-1), but it
-  is not signed off yet: its whole sign-off run, signoff-6, failed the
-  antenna check on one ECO net, and the repaired layout has been through
-  part of the checks only. Until it is, release 1.1's layout has solid
-  backgrounds only, and faults that couple two bits of one word are not
-  targeted there.
+- Release 1.1's layout has solid backgrounds only, so faults that couple
+  two bits of one word are not targeted there.
 - Mutant 17 of the mutation check survives; it is equal to the design at the
   ports (design review, mutation check).
 - The sign-off extraction holds no parasitics for the port nets, so the

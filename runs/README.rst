@@ -36,6 +36,9 @@ signoff-5  sign-off       1fa7f91   +0.489   0.000   +0.085  1          0       
 release    release bars   1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
 eco-1      ECO (routed)   0a2e414   +0.489   0.000   +0.091  -          0       -            eco-1
 signoff-6  sign-off       45c9d3f   +0.489   0.000   +0.091  -          0       991,690      signoff-6
+eco-2      ECO (routed)   7897053   +0.489   0.000   +0.091  -          0       -            eco-2
+signoff-7  sign-off       46691c7   +0.489   0.000   +0.091  -          0       991,693      release-1.2
+release    release bars   46691c7   +0.489   0.000   +0.091  -          0       991,693      release-1.2
 ========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
@@ -52,7 +55,12 @@ second ``release`` row are release 1.1's. eco-1 is release 1.2's ECO on
 release 1.1's rebuilt layout, with the slack of the sign-off command's
 timing checks on its routed DEF and the router's violations after its last
 round; signoff-6 is the whole sign-off run of a clean checkout on the ECO
-before its antenna repair, which failed (record signoff-6). For antenna-1 and antenna-2 the DRC
+before its antenna repair, which failed (record signoff-6). eco-2 is the
+same ECO from the patches in ``eco/`` with the decap refill, the antenna
+diode beside the failing gate and the timing read with wires, and signoff-7
+and the third ``release`` row are release 1.2's whole run and release run,
+on one clean-checkout build (record release-1.2); eco-2's slack is
+signoff-7's. For antenna-1 and antenna-2 the DRC
 column gives the markers of the two antenna decks on the GDS. From timing-1
 on, setup and hold count the bond pads on the ports.
 Records of the closure of each class that signoff-1 failed are

@@ -169,6 +169,14 @@ old tree met with five hold buffers behind ``write_bit`` (the even pin
 on the same layout, so ``make eco-timing`` stands as the check of these
 pins.
 
+Record eco-2 corrects this section. The step timed every net without its
+wire, because its extraction never reached the timer; with the wires the
+first layout had +0.884 ns of hold at that pin, not -0.347 ns, the setup
+figures above are optimistic, and the sign-off command times all 744 SRAM
+input pins with a hold arc in every mode and corner. The router's antenna
+report had also named ``eco_write_memory_1/A`` and ``eco_write_memory_2/A``,
+which the next section says it did not.
+
 Whole-chip slack of the sign-off command on the ECO's layout (a run of the
 slack, electrical, routing, grid and frozen checks on the working build,
 routed DEF equal to signoff-6's) is +0.489 ns setup and +0.091 ns hold,
