@@ -335,7 +335,8 @@ and the RTL change) was reviewed by a reviewer who had only the
 requirements, the specification and the change. E1 to E5 are its findings.
 E6 to E11 are cases that the plan of the ECO already answers, kept here with
 the test or run that covers each. Layout figures come from the ECO run eco-1
-and the whole sign-off run signoff-6 (runs table).
+and the whole sign-off run signoff-6 (runs table); release 1.2 as signed off
+is eco-2 and signoff-7, where every check named below passed again.
 
 .. list-table::
    :header-rows: 1
