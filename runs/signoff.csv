@@ -1,5 +1,6 @@
 name,figure,value
 evaporite,bench_cycles_per_sample_pair,2
+evaporite,bench_map_lags,48
 evaporite,bench_subsums_per_map,16
 evaporite,cell_area_um2,991693
 evaporite,core_area_um2,3.19598e+06
