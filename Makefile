@@ -4,6 +4,13 @@
 include tools/tools.mk
 include flow/config.mk
 
+# The design's outline settings: evaporite's unless a derivative's file is named (mk/e64.mk). Each must set all of
+# them, so that no design takes another's outline.
+DESIGN_SETTINGS ?= flow/evaporite.mk
+include $(DESIGN_SETTINGS)
+OUTLINE_SETTINGS = DESIGN_NAME ROUTED_CELL_AREA SPARE_PITCH STRAP_PITCH STRAP_OFFSET
+$(foreach setting,$(OUTLINE_SETTINGS),$(if $(value $(setting)),,$(error $(DESIGN_SETTINGS) does not set $(setting))))
+
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -47,12 +54,12 @@ export CORE_UTILIZATION ROUTED_CELL_AREA CORE_MARGIN PAD_RING_OFFSET KEEPOUT_SHA
 export PADS_WEST PADS_EAST PADS_NORTH PADS_SOUTH SIGNAL_LAYERS PLACE_DENSITY PLACE_SEED DONT_USE_CELLS
 export SCAN_CHAINS SCAN_CELL LOCKUP_CELL
 export FAST_LIB_FILES SHIFT_SDC CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
-export SPARE_PITCH SPARE_CELLS SPARE_REACH GRT_ADJUSTMENTS ANTENNA_MARGIN DIODE_CELL DECAP_CELLS DIODE_ROOM FILL_CELLS
+export STRAP_PITCH STRAP_OFFSET SPARE_PITCH SPARE_CELLS SPARE_REACH GRT_ADJUSTMENTS ANTENNA_MARGIN DIODE_CELL DECAP_CELLS DIODE_ROOM FILL_CELLS
 export BONDPAD_CELL BONDPAD_OFFSET RCX_RULES
 export FLOW_SDC = $(SYNTH_SDC)
 
 STAMP = $(PYTHON) scripts/stamp.py
-SETTINGS = Makefile tools/tools.mk flow/config.mk "text:$(TOOL_VERSIONS)"
+SETTINGS = Makefile tools/tools.mk flow/config.mk $(DESIGN_SETTINGS) "text:$(TOOL_VERSIONS)"
 S = $(BUILD_DIR)
 
 # run a layout stage script, with the environment given, and stop on the messages that tools/tools.mk lists

@@ -5,11 +5,10 @@ SYNTH_SDC = constraints/func.sdc
 
 # floorplan
 # The core is square, sized for 52% utilization at the end of the flow by standard cells (filler and decap aside)
-# and the seven SRAMs. The cell area is the routed one of run route-1 (959,498 um2, with the clock trees, repair,
-# spares and diodes), about 1.10 x the synthesized area; the SRAMs add 698,804 um2.
+# and the seven SRAMs. The settings that follow from the outline (the routed cell area that sets the side S, and the
+# pitches derived from S) are kept per design in DESIGN_SETTINGS, which the Makefile includes after this file.
 # Die edge to core edge: 70 um seal ring offset, 70 um bond pad, 180 um pad and 40 um for the core ring.
 CORE_UTILIZATION = 0.52
-ROUTED_CELL_AREA = 959498
 CORE_MARGIN = 360
 PAD_RING_OFFSET = 140
 KEEPOUT_SHARE = 0.2
@@ -53,9 +52,8 @@ HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 SHIFT_SDC = constraints/shift.sdc
 
 # spare cells, global route, antennas and decap
-# A group every 160 um in both directions leaves no point of the core more than 113 um from one. A group is
-# about 220 um2, so the groups come to about 2% of the cell area.
-SPARE_PITCH = 160
+# A group stands on each point of a square grid over the core (its pitch is a design setting), so that no point of
+# the core is more than the reach from one. A group is about 220 um2, which comes to about 2% of the cell area.
 SPARE_REACH = 150
 SPARE_CELLS = sg13g2_dfrbp_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 \
   sg13g2_mux2_2 sg13g2_buf_4 sg13g2_a21oi_2 sg13g2_xor2_1 sg13g2_and2_2 sg13g2_o21ai_1

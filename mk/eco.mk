@@ -8,6 +8,8 @@
 BASE_FLOW = build/flow
 BASE_DEF_SHA256 = be116c15c72bd4cb6b237e562010421a644d656f95b7912414b4b75ae3ad8f7e
 BASE_THREADS = 8
+# release 1.2's routed ECO DEF, as signed off in run signoff-7
+ECO_DEF_SHA256 = 7d8d41bddc38f0d4b080f0a4489f5a6bca410844d1cc9173aceae1f9239aee61
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
 E = $(ECO_BUILD)/flow
@@ -22,7 +24,7 @@ ECO_VARS = BUILD_DIR=$(E) RTL="$(ECO_RTL)" ROUTED_DB=$(ECO_DIR)/eco.odb ROUTED_D
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) GATE_DIR=$(ECO_BUILD)/gate GATE_ROOT=$(ECO_SRC)
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_VARS)
 
-.PHONY: base check-base eco-src eco-synth eco eco-final eco-views eco-update-views eco-picture eco-timing signoff \
+.PHONY: base check-base check-eco eco-src eco-synth eco eco-final eco-views eco-update-views eco-picture eco-timing signoff \
   eco-signoff-run eco-gate-faults bist-bridge-rtl bist-bridge-netlist eco-connections
 
 # release 1.1, rebuilt by this tree's flow at the thread count of its sign-off run
@@ -35,6 +37,13 @@ check-base:
 	  echo "base: routed DEF equals release 1.1's ($(BASE_DEF_SHA256))"; \
 	else echo "base: $(BASE_FLOW)/route/route.def differs from release 1.1's routed DEF"; \
 	  sha256sum $(BASE_FLOW)/route/route.def; exit 1; fi
+
+# release 1.2's routed ECO DEF, which 'make eco' must give again
+check-eco:
+	@if echo "$(ECO_DEF_SHA256)  $(ECO_DIR)/repair/eco.def" | sha256sum --check --status; then \
+	  echo "eco: routed ECO DEF equals release 1.2's ($(ECO_DEF_SHA256))"; \
+	else echo "eco: $(ECO_DIR)/repair/eco.def differs from release 1.2's routed ECO DEF"; \
+	  sha256sum $(ECO_DIR)/repair/eco.def; exit 1; fi
 
 # The copy is made afresh each time. A patch that needs an offset or fuzz, or is already in, stops the build.
 eco-src:
@@ -55,6 +64,7 @@ eco-synth: eco-src
 # the ECO's layout: cells and connections, the changed nets routed with every other wire held, antenna repair
 eco: base
 	$(ECO_MAKE) $(ECO_DIR)/eco.odb
+	$(MAKE) --no-print-directory check-eco
 
 # The steps run in the ECO's own make, where S is $(E).
 ECO_RUN = PYTHONHASHSEED=0 openroad -python -exit -no_splash scripts/eco_background.py
@@ -151,6 +161,7 @@ eco-gate-faults: gate-faults
 signoff: base eco-src
 	$(ECO_MAKE) eco-signoff-run
 	$(MAKE) --no-print-directory check-base
+	$(MAKE) --no-print-directory check-eco
 
 eco-signoff-run: $(S)/final/evaporite.gds $(S)/synth/synth.v
 	failed=""; \
