@@ -282,3 +282,6 @@ include mk/handoff.mk mk/reports.mk mk/antenna.mk
 
 # release 1.2: the ECO on this tree's routed layout, its own targets and its sign-off
 include mk/eco.mk
+
+# release 1.3: evaporite64, the 64-lag derivative, with a layout of its own in build/e64
+include mk/e64.mk

@@ -104,3 +104,10 @@ map-read-proof:
 	rm -rf $(FORMAL_DIR)/map_read_register_*
 	cd tests/formal && for task in proof from_reset no_bist_reads; do \
 	  sby -f map_read_register.sby -d $(abspath $(FORMAL_DIR))/map_read_register_$$task $$task || exit 1; done
+
+# worst setup path of each datapath class, placed and routed: make path-classes (CLASS_STAGE=scan or route)
+CLASS_STAGE ?= scan
+.PHONY: path-classes
+path-classes: $(S)/$(CLASS_STAGE)/$(CLASS_STAGE).odb
+	$(call layout_stage,path_classes,CLASS_STAGE=$(CLASS_STAGE) CLASS_REPORT=$(S)/path_classes/$(CLASS_STAGE).txt)
+	cat $(S)/path_classes/$(CLASS_STAGE).txt
