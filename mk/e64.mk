@@ -12,7 +12,7 @@ E64_RTL = $(E64_SRC)/rtl/evaporite_pkg.sv $(addprefix $(E64_SRC)/,$(filter-out r
 E64_SIGNOFF_OUT = build/signoff/evaporite64
 E64_VARS = BUILD_DIR=$(E64_FLOW) RTL="$(E64_RTL)" DESIGN_SETTINGS=e64/flow.mk VIEWS_DIR=$(E64_BUILD)/views \
   COMMITTED_VIEWS=e64/views SIGNOFF_OUT=$(E64_SIGNOFF_OUT) GATE_DIR=$(E64_BUILD)/gate GATE_ROOT=$(E64_SRC) \
-  UNITS_DIR=$(E64_BUILD)/units
+  UNITS_DIR=$(E64_BUILD)/units SCAN_CHAIN_REPORT=$(E64_FLOW)/scan/chains.txt
 E64_MAKE = $(MAKE) --no-print-directory $(E64_VARS)
 E64_THREADS = 8
 
