@@ -10,31 +10,53 @@ E64_FLOW = $(E64_BUILD)/flow
 E64_PATCHES = $(ECO_PATCHES) e64/lanes32.patch
 E64_RTL = $(E64_SRC)/rtl/evaporite_pkg.sv $(addprefix $(E64_SRC)/,$(filter-out rtl/evaporite_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 E64_SIGNOFF_OUT = build/signoff/evaporite64
-E64_VARS = BUILD_DIR=$(E64_FLOW) RTL="$(E64_RTL)" DESIGN_SETTINGS=e64/flow.mk VIEWS_DIR=$(E64_BUILD)/views \
+E64_VARS = BUILD_DIR=$(E64_FLOW) RTL="$(E64_RTL)" DESIGN_SETTINGS=e64/flow.mk ROUTED_DB=$(E64_FLOW)/route/route.odb \
+  VIEWS_DIR=$(E64_BUILD)/views \
   COMMITTED_VIEWS=e64/views SIGNOFF_OUT=$(E64_SIGNOFF_OUT) GATE_DIR=$(E64_BUILD)/gate GATE_ROOT=$(E64_SRC) \
   UNITS_DIR=$(E64_BUILD)/units SCAN_CHAIN_REPORT=$(E64_FLOW)/scan/chains.txt
 E64_MAKE = $(MAKE) --no-print-directory $(E64_VARS)
 E64_THREADS = 8
 
+# A stage of one design never reads the other's outline settings: the derivative's build folder takes e64/flow.mk
+# alone, and every other build folder the 48-lag chip's.
+ifneq ($(filter $(E64_BUILD)/%,$(BUILD_DIR)),)
+  ifneq ($(DESIGN_NAME),evaporite64)
+    $(error $(BUILD_DIR) is the derivative's, but $(DESIGN_SETTINGS) holds the outline of $(DESIGN_NAME))
+  endif
+else ifeq ($(DESIGN_NAME),evaporite64)
+  $(error $(BUILD_DIR) is not the derivative's, but $(DESIGN_SETTINGS) holds the derivative's outline)
+endif
+
+# the guard above on both wrong pairings, which must stop make before it runs anything
+.PHONY: outline-guard-fault
+outline-guard-fault:
+	for wrong in "base DESIGN_SETTINGS=e64/flow.mk" "route BUILD_DIR=$(E64_FLOW)"; do \
+	  if $(MAKE) --no-print-directory -n $$wrong > $(E64_BUILD)-guard.log 2>&1; then \
+	    echo "make $$wrong passed the outline guard"; exit 1; fi; \
+	  grep -E "holds the (outline of evaporite\.|derivative's outline)" $(E64_BUILD)-guard.log \
+	    || { cat $(E64_BUILD)-guard.log; echo "make $$wrong failed, but not at the outline guard"; exit 1; }; \
+	done; rm -f $(E64_BUILD)-guard.log; echo "the outline guard stopped both wrong pairings, as it should"
+
 .PHONY: e64-src e64-synth e64-units e64 e64-timing e64-final e64-views e64-update-views e64-picture e64-check-final \
   e64-port-timing e64-path-classes e64-unit-picture e64-gate signoff-e64 e64-signoff-run
 
-# The copy is made afresh each time, beside the old one, and then takes its place file by file, so that a run that
-# reads the copy meanwhile never finds a file missing. A patch that needs an offset or fuzz, or is already in, stops
-# the build.
+# The copy is made afresh each time, in a folder of its own beside the old one, and then takes its place file by
+# file, so that a run that reads the copy meanwhile never finds a file missing. A patch that needs an offset or fuzz,
+# or is already in, stops the build.
 e64-src:
-	rm -rf $(E64_SRC).new && mkdir -p $(E64_SRC).new $(E64_SRC)
-	cp -r $(ECO_TREE) $(E64_SRC).new/
+	mkdir -p $(E64_SRC)
+	new=$$(mktemp -d $(E64_BUILD)/src.XXXXXX); \
+	cp -r $(ECO_TREE) $$new/; \
 	for patch in $(E64_PATCHES); do \
-	  patch -d $(E64_SRC).new -p1 --forward --fuzz=0 --no-backup-if-mismatch -i "$$(realpath $$patch)" \
-	    > $(E64_BUILD)/patch.log 2>&1 || { cat $(E64_BUILD)/patch.log; echo "e64: $$patch does not apply"; exit 1; }; \
-	  if grep -E -i "offset|fuzz|reversed|ignored|hunk .*failed" $(E64_BUILD)/patch.log; then \
-	    echo "e64: $$patch does not apply exactly"; exit 1; fi; \
-	  sed "s|^|$$patch: |" $(E64_BUILD)/patch.log; \
-	done
-	grep -n "localparam int LANES = 32;" $(E64_SRC).new/rtl/evaporite_core.sv
-	rsync -a --delete --checksum $(E64_SRC).new/ $(E64_SRC)/
-	rm -rf $(E64_SRC).new
+	  patch -d $$new -p1 --forward --fuzz=0 --no-backup-if-mismatch -i "$$(realpath $$patch)" > $$new.log 2>&1 \
+	    || { cat $$new.log; rm -rf $$new $$new.log; echo "e64: $$patch does not apply"; exit 1; }; \
+	  if grep -E -i "offset|fuzz|reversed|ignored|hunk .*failed" $$new.log; then \
+	    rm -rf $$new $$new.log; echo "e64: $$patch does not apply exactly"; exit 1; fi; \
+	  sed "s|^|$$patch: |" $$new.log; \
+	done; \
+	grep -n "localparam int LANES = 32;" $$new/rtl/evaporite_core.sv || { rm -rf $$new $$new.log; exit 1; }; \
+	rsync -a --delete --checksum $$new/ $(E64_SRC)/; \
+	rm -rf $$new $$new.log
 
 # synthesis of the copy, and its cells by unit
 e64-synth: e64-src
