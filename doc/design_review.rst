@@ -446,6 +446,86 @@ is eco-2 and signoff-7, where every check named below passed again.
      - It is loaded only with ``bist_request`` and cleared only by ``rst_n``.
      - bench (``bist``, ``resets``), signoff-6 ``equiv``
 
+Review of the 64-lag derivative
+-------------------------------
+
+``evaporite64`` (release 1.3) is release 1.2's chip at ``LANES`` = 32 with a
+layout of its own. Its plan was reviewed by a reviewer who had only the
+requirements, the whole plan with the derivative's part, its locked limits
+and the released specification. The review worked the SRAM capacity, the
+transform, drain and frame budgets, the frame port's bandwidth (2,056 bytes
+every 133 us against 30 MB/s), the pads, the IR limit and the reserved
+corner at 32 lanes and found them sound. D1 to D4 are its findings. Layout
+figures come from the derivative's layout e64-route-2 (runs table). Its
+whole sign-off run has not been made yet, so the goals that cover D3 have
+not been judged on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan read the locked cell figure of 62,000 as a ceiling. The
+       sign-off size check allows 1.5 times that figure, so 62,000 admits
+       93,000 cells, while a figure of 31,000 would fail the derivative's
+       46,600 cells (1.503 times).
+     - serious
+     - None to the figure, which is twice the mission's estimate because
+       synthesis settings alone move a count by about half. The plan says
+       what the figure is and takes the planned size at 32 lanes, about
+       46,600 cells, from the first synthesis. The records give the count
+       against the mission's 31,000 with the excess by unit.
+     - First synthesis at 32 lanes counted by unit: 46,635 cells, 15,635
+       over the estimate, most of it in the 32 lanes of 785 cells (record
+       e64-syn-1)
+   * - D2
+     - The frame checks compare received frames with cases made at 24
+       lanes. At 32 lanes the first frame is 2,056 bytes with 64 in its lag
+       field, against 1,544 bytes and 48 in the case, so every frame check
+       fails, and the bench, gate simulation and mutation checks with it.
+     - serious
+     - The model generates the 32-lane cases into ``tests/cases/lanes32``
+       beside the 48-lag set (``model/gen_cases.py --lanes 32``), and every
+       run of the derivative's design file selects them with
+       ``+case_set=lanes32``.
+     - The derivative's twelve bench runs pass on its own cases. The
+       ``[[fault]]`` of its sign-off configuration gives its bench the
+       48-lag set and must fail ``bench``. Ten runs fail, at set-up, where
+       the case's lane count differs from ``ID``, and the two runs that
+       read no case pass (record e64-function).
+   * - D3
+     - ``bench_subsums_per_map`` had only a maximum. A swap counter that
+       closes each map after 12 sub-sums still gives 2.0 cycles a pair and
+       64 lags, so every goal passes for a 64-by-12 map.
+     - minor
+     - The derivative's limits hold ``bench_subsums_per_map`` to exactly 16
+       (minimum and maximum) beside ``bench_map_lags`` of at least 64. The
+       48-lag chip's frame checks already compare every frame's shape with
+       the model.
+     - Goals of the derivative's sign-off run. The function checks measured
+       16 sub-sums a map (e64-mut-1), held to the goal by reading only
+       (record e64-function).
+   * - D4
+     - The outline is set by the routed cell area in the flow settings. A
+       copy that changes only ``LANES`` keeps 959,498 um2, so ``S`` stays
+       1,787.9 um and utilization reaches about 57%. The sign-off command
+       does not catch it, because its utilization figure counts the
+       bounding box of the cells.
+     - minor
+     - The settings that follow from the outline (routed cell area, spare
+       and strap pitches) are kept per design, and the Makefile stops if a
+       design's settings lack one. The derivative's own first routed layout
+       (e64-route-1, 1,154,348 um2) sets its ``S`` to 1,890.0 um and its die
+       to 2,615.76 um. The die-area goal that is to join the derivative's
+       locked limits once this outline is fixed is not in them yet.
+     - Own floorplan check at the end of the derivative's flow, 52% within
+       a point: 52.4% in e64-route-2
+
 Mutation check
 --------------
 

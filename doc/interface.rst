@@ -11,6 +11,23 @@ ignored there, reads return 0, and BIST runs the solid background alone.
 Release 1.2 is built from release 1.1 by the ECO in ``eco/`` of the
 repository.
 
+The same design at 32 lanes is a second chip, ``evaporite64``, whose first
+release is release 1.3. It has release 1.2's pins, protocol, registers and
+formats, and only the figures that follow from the number of lanes ``G``
+differ:
+
+=========================== ======================= =======================
+Figure                      ``evaporite``           ``evaporite64``
+                            (releases 1.1 and 1.2)  (release 1.3)
+=========================== ======================= =======================
+lanes ``G``, lags ``2G``    24, 48                  32, 64
+``ID``                      0x45560118              0x45560120
+frame byte 1                48                      64
+bins in a frame             768                     1,024
+frame length                1,544 bytes             2,056 bytes
+frame time                  6,176 core cycles       8,224 core cycles
+=========================== ======================= =======================
+
 Pins
 ----
 
@@ -224,8 +241,9 @@ Byte  Content
 ===== ===================================================================
 
 Bins go out by lag and then by bin, ``lag 0 bin 0`` first, so a frame has
-``64 * G`` bin bytes and ``8 + 64 * G`` bytes in all. At the chip's ``G = 24``
-that is 1,544 bytes (6,176 core cycles), and at ``G = 32`` it would be 2,056.
+``64 * G`` bin bytes and ``8 + 64 * G`` bytes in all, one byte every four
+core cycles. The table at the start of this document gives both chips'
+figures.
 Each bin is ``min(A >> OUT_SHIFT, 65535)``, where ``A`` is the 32-bit average;
 a clipped bin sets flag bit 1.
 

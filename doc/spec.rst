@@ -22,6 +22,12 @@ patches in ``eco/`` of the repository, and the layout change is a script on
 release 1.1's routed layout, so release 1.1 itself is still what ``rtl/``
 holds and the flow builds.
 
+The same design at ``LANES`` = 32 is a second product, ``evaporite64``, whose
+first release is release 1.3. It has 64 lags and release 1.2's function, and
+it has a layout of its own. Everything below holds for both chips unless it
+names ``LANES`` or a size. The section The 64-lag derivative gives the
+figures in which ``evaporite64`` differs.
+
 Data flow
 ---------
 
@@ -508,3 +514,102 @@ global route. Decap fills the free row space before detailed routing, at least
 5% of row area, leaving about 1% of sites free for diodes; once the last diode
 is in, decap takes every gap that it fits, and plain filler only the gaps
 narrower than ``sg13g2_decap_4`` (1.92 um).
+
+The 64-lag derivative
+---------------------
+
+``evaporite64`` (release 1.3) is release 1.2's chip at ``LANES`` = 32, the
+size for which the SRAMs were chosen. Both sub-sum banks and all four map
+banks are full, the reflected broadcast has four group copies instead of
+three, and the direct chain is eight lanes longer. ``make e64-src`` makes its
+sources as a copy of the tree with release 1.2's patches and one more patch
+that sets ``LANES`` = 32, so no RTL, bench or constraint file exists twice.
+Clocks, modes, resets, corners, port names and budgets, the pad order, the IR
+limit and the routing layers are those of ``evaporite``.
+
+Function and budgets
+~~~~~~~~~~~~~~~~~~~~
+
+=============================== ====================== ======================
+Figure                          ``evaporite``          ``evaporite64``
+=============================== ====================== ======================
+lanes, lags                     24, 48                 32, 64
+map                             48 x 16, 768 bins      64 x 16, 1,024 bins
+words used in each SRAM bank    384 of 512             512 of 512
+frame                           1,544 bytes            2,056 bytes
+frame time                      6,176 core cycles      8,224 core cycles
+lag field (header byte 1)       48                     64
+sub-sum drain                   24 cycles              32 cycles
+Doppler transform               6,144 cycles a map     8,192 cycles a map
+``ID``                          0x45560118             0x45560120
+memory BIST run                 5,139 core cycles      5,139 core cycles
+=============================== ====================== ======================
+
+Each sub-sum and map SRAM holds 16 words a lane, so at 32 lanes every word
+is used. The budgets of section Cycle budgets still hold with room to spare.
+The drain takes 32 of the 1,000 cycles of the shortest sub-sum, the
+transform 8,192 of its 12,000, and a frame 8,224 of the 16,000 cycles of the
+shortest map window. The BIST engine and the seven macros do not depend on
+``LANES``, so a BIST run is as long as in ``evaporite``.
+
+Size
+~~~~
+
+The first synthesis at 32 lanes (run e64-syn-1) has 46,635 cells, against
+40,144 in ``evaporite``'s sign-off run signoff-7. That is 15,635 above the
+mission's estimate of 31,000 and under the locked figure of 62,000, which is
+not a planned size. The locked figure is twice the estimate, because
+synthesis settings alone move a count by about half, and the sign-off size
+check allows 1.5 times it. Counted by unit (record e64-syn-1), the lanes, their feed and
+the drain take 27,254 cells (32 lanes of 785), against 20,708 at 24 lanes in
+run units-1, and every other unit is within 130 cells of its count there.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows the same rule as ``evaporite``'s, from the derivative's
+own first routed layout (run e64-route-1), whose cells other than filler and
+decap took 1.154 mm2, 1.12 times the synthesized area with scan flops. The
+settings that follow from the outline (that routed area, and the spare and
+strap pitches derived from ``S``) are kept per design, so the derivative
+never takes the 48-lag outline. With the same 0.699 mm2 of macros:
+
+- ``S`` = sqrt((1.154 + 0.699) / 0.52) mm = 1,887.8 um, rounded up to 500
+  rows of 3.78 um, is 1,890.0 um (1,889.76 um across, on the 0.48 um site
+  grid);
+- the pad ring adds the same 362.88 um on each side, for a die of
+  2,615.76 um, or 6.84 mm2;
+- the reserved corner is ``S``/5 = 378.0 um, exactly 100 rows;
+- the channel between the two sub-sum banks is 1,889.76 - 2 x 784.5 =
+  320.8 um, and the map column, placed as in ``evaporite``, tops out
+  1,256.7 um above the core's south edge, 255.3 um below the reserved corner;
+- spare groups stand on a grid of ``S``/12 = 157.5 um, the fewest whole steps
+  of at most 160 um, and the TopMetal1 and TopMetal2 straps keep their pitch
+  of 75.6 um, which is ``S``/25.
+
+Pads stay 14 a side in ``evaporite``'s order, spread along the longer edge
+(integration notes, section Pad map of evaporite64).
+
+The routed layouts compare as follows. Release 1.2's figures come from
+route-3 and its sign-off run signoff-7, and the derivative's from its layout
+e64-route-2. Its power comes from its own sign-off run, which has not been
+made yet.
+
+================================ ====================== ======================
+Figure                           ``evaporite``          ``evaporite64``
+================================ ====================== ======================
+core side ``S``                  1,787.9 um             1,890.0 um
+die                              2,513.7 um, 6.32 mm2   2,615.76 um, 6.84 mm2
+reserved corner                  359.1 um               378.0 um
+utilization at the end           52.9%                  52.4%
+spare groups                     97, 2.23%              115, 2.26%
+farthest cell from a group       146.3 um               143.8 um
+decap                            53.9% of row sites     53.1% of row sites
+power, workload                  48.1 mW                TBD
+================================ ====================== ======================
+
+The own floorplan check at the end of the derivative's flow holds its
+utilization to 52% within a point, as for ``evaporite``. The sign-off
+command's utilization figure counts the bounding box of the cells, so it
+would not see an outline taken from the wrong design (design review, finding
+D4). The IR limit is judged at the derivative's own workload power.

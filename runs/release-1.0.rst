@@ -28,10 +28,10 @@ The release run's verdict line::
 
    SIGNOFF PASS evaporite: 31 passed; not applicable: frozen, rebuilt, levels
 
-In the whole run, ``lock`` was not applicable because that clone stood where
-the locked limits are not beside it ("there is no ../shared/lock, so nothing
-was compared"); the release run was made with them in place and passed
-``lock`` (2 of 2 items), as signoff-3 had from the project's own checkout.
+In the whole run, ``lock`` was not applicable. The locked limits were not
+beside that clone, so the lock check compared nothing. The release run was
+made with them in place and passed ``lock`` (2 of 2 items), as signoff-3 had
+from the project's own checkout.
 The release run's ``record`` check held its figures to ``runs/signoff.csv``
 from the whole run and passed (17 of 17 items). ``record`` is not
 applicable in a run that writes the figures. The release run leaves out the
