@@ -456,9 +456,8 @@ and the released specification. The review worked the SRAM capacity, the
 transform, drain and frame budgets, the frame port's bandwidth (2,056 bytes
 every 133 us against 30 MB/s), the pads, the IR limit and the reserved
 corner at 32 lanes and found them sound. D1 to D4 are its findings. Layout
-figures come from the derivative's layout e64-route-2 (runs table). Its
-whole sign-off run has not been made yet, so the goals that cover D3 have
-not been judged on it.
+figures come from the derivative's layout e64-route-2, and its whole
+sign-off run signoff-9 judged the goals that cover D3 (runs table).
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +506,9 @@ not been judged on it.
        (minimum and maximum) beside ``bench_map_lags`` of at least 64. The
        48-lag chip's frame checks already compare every frame's shape with
        the model.
-     - Goals of the derivative's sign-off run. The function checks measured
-       16 sub-sums a map (e64-mut-1), held to the goal by reading only
-       (record e64-function).
+     - Goals of the derivative's sign-off run: 16 sub-sums a map, at least
+       and at most 16, in signoff-9 (4 of 4 goals). The function checks
+       measured the same figure (e64-mut-1, record e64-function).
    * - D4
      - The outline is set by the routed cell area in the flow settings. A
        copy that changes only ``LANES`` keeps 959,498 um2, so ``S`` stays

@@ -31,9 +31,9 @@ supplies, host protocol and test procedures, on a larger die of 2,615.76 um
 square with a layout of its own. Where a figure differs, these notes give it
 for both chips: the ``ID`` value, the die, core and reserved corner, the pad
 map, the scan chains, the power and the drop. Its layout figures come from
-its routed layout e64-route-2. Its whole sign-off run has not been made yet,
-so its power, drop and sign-off figures are marked TBD. Its hand-off views
-are under ``e64/views/``.
+its routed layout e64-route-2, and its power, drop and timing from its whole
+sign-off run signoff-9, which signed release 1.3 off (SIGNOFF PASS). Its
+hand-off views are under ``e64/views/``.
 
 Clocks
 ------
@@ -197,10 +197,53 @@ is the tightest port path at +0.489 ns (slow, ``func``), ahead of
 budget although ``scan_en`` is low there. Both are above the 0.25 ns setup
 uncertainty.
 
-The derivative's port paths are timed by ``make e64-port-timing`` on its own
-layout, in its sign-off, and its table is TBD. The flow's timing of its routed
-layout e64-route-2 gives +0.290 ns setup (``spi_miso``, slow corner) and
-+0.081 ns hold (fast corner), with the bond pads counted as above.
+``evaporite64``'s port paths are timed the same way by ``make
+e64-port-timing`` on its routed layout e64-route-2, which ``make
+signoff-e64`` runs. In run signoff-9 it found no negative slack:
+
+============ ====== ============= ============= ============= ============= ============= =============
+port         dir    setup slow    hold slow     setup typ     hold typ      setup fast    hold fast
+============ ====== ============= ============= ============= ============= ============= =============
+core_clk     input  clock         clock         clock         clock         clock         clock
+host_irq     output +14.064 func  -             +16.352 func  -             +17.494 func  -
+rst_n        input  +2.319 shift  -             +5.493 shift  -             +6.962 shift  -
+scan_en      input  +9.018 shift  +1.270 shift  +11.200 shift +1.494 shift  +12.414 shift +1.648 shift
+scan_in[0]   input  +0.642 func   +20.180 shift +1.653 func   +20.847 shift +2.206 func   +21.198 shift
+scan_in[1]   input  +1.722 func   +1.108 func   +2.270 func   +1.397 func   +2.539 func   +1.587 func
+scan_in[2]   input  +2.106 func   +0.891 func   +2.519 func   +1.264 func   +2.706 func   +1.494 func
+scan_out[0]  output +21.152 shift +6.643 shift  +24.371 shift +3.923 shift  +26.078 shift +2.603 shift
+scan_out[1]  output +19.839 shift +7.436 shift  +23.567 shift +4.391 shift  +25.606 shift +2.898 shift
+scan_out[2]  output +20.076 shift +7.462 shift  +23.714 shift +4.404 shift  +25.682 shift +2.909 shift
+smp_clk      input  clock         clock         clock         clock         clock         clock
+smp_dir_i[0] input  +6.764 func   +1.126 shift  +7.403 func   +1.424 shift  +7.725 func   +1.620 shift
+smp_dir_i[1] input  +6.739 func   +1.107 shift  +7.388 func   +1.421 shift  +7.717 func   +1.615 shift
+smp_dir_q[0] input  +6.753 func   +1.139 shift  +7.402 func   +1.434 shift  +7.726 func   +1.619 shift
+smp_dir_q[1] input  +6.712 func   +1.171 shift  +7.372 func   +1.456 shift  +7.706 func   +1.637 shift
+smp_ref_i[0] input  +6.803 func   +1.158 shift  +7.441 func   +1.436 shift  +7.753 func   +1.619 shift
+smp_ref_i[1] input  +6.768 func   +1.187 shift  +7.423 func   +1.452 shift  +7.742 func   +1.627 shift
+smp_ref_q[0] input  +6.882 func   +1.111 shift  +7.490 func   +1.413 shift  +7.788 func   +1.602 shift
+smp_ref_q[1] input  +6.799 func   +1.041 shift  +7.437 func   +1.374 shift  +7.753 func   +1.585 shift
+spi_cs_n     input  +4.544 func   +1.365 shift  +5.925 func   +0.862 func   +6.660 func   +0.522 func
+spi_miso     output +0.290 func   +7.283 shift  +3.285 func   +5.032 shift  +4.782 func   +3.980 shift
+spi_mosi     input  +6.324 func   +0.949 shift  +7.016 func   +1.287 shift  +7.363 func   +1.512 shift
+spi_sck      input  clock         clock         clock         clock         clock         clock
+test_mode    input  -             -             -             -             -             -
+wf_clk       output clock         clock         clock         clock         clock         clock
+wf_data[0]   output +9.581 func   +6.368 shift  +10.016 func  +3.736 shift  +10.268 func  +2.462 shift
+wf_data[1]   output +9.680 func   +6.323 shift  +10.080 func  +3.708 shift  +10.307 func  +2.444 shift
+wf_data[2]   output +9.999 func   +6.206 shift  +10.287 func  +3.632 shift  +10.434 func  +2.391 shift
+wf_data[3]   output +9.854 func   +6.271 shift  +10.193 func  +3.676 shift  +10.376 func  +2.422 shift
+wf_data[4]   output +10.002 func  +6.206 shift  +10.288 func  +3.632 shift  +10.434 func  +2.392 shift
+wf_data[5]   output +9.613 func   +6.390 shift  +10.039 func  +3.751 shift  +10.281 func  +2.472 shift
+wf_data[6]   output +9.775 func   +6.280 shift  +10.140 func  +3.682 shift  +10.343 func  +2.426 shift
+wf_data[7]   output +9.908 func   +6.252 shift  +10.226 func  +3.663 shift  +10.395 func  +2.414 shift
+wf_frame     output +9.789 func   +6.306 shift  +10.150 func  +3.700 shift  +10.348 func  +2.439 shift
+============ ====== ============= ============= ============= ============= ============= =============
+
+Its sign-off timing (run signoff-9) agrees: ``spi_miso`` is the tightest
+port path at +0.353 ns (slow, ``func``), ahead of ``scan_in[0]`` at
++0.641 ns. On the router's extraction above, ``spi_miso`` has +0.290 ns, as
+in the flow's routed timing of e64-route-2.
 
 The output pads' slew into the board's 10 pF and the bond pad, at the slow
 corner, from the pads' Liberty tables (the worst over the modes, in ns):
@@ -225,8 +268,10 @@ wf_data[7]  u_pad_wf_data_7/pad  3.873 3.660
 wf_frame    u_pad_wf_frame/pad   3.873 3.660
 =========== ==================== ===== =====
 
-These loads lie above the pad's own Liberty limit of 2.1 pF but inside its
-delay tables, which reach 15 pF, and sign-off holds them to that range. Every output pad is
+On ``evaporite64`` (signoff-9's port timing) every slew is the same, except
+that ``scan_out[1]`` falls in 3.661 ns. These loads lie above the pad's own
+Liberty limit of 2.1 pF but inside its delay tables, which reach 15 pF, and
+sign-off holds them to that range. Every output pad is
 ``sg13g2_IOPadOut16mA``: the 4 mA pad's tables end at 10 pF, which the board
 load and the bond pad together exceed.
 
@@ -267,18 +312,22 @@ limit on the drop              2% at 1.25 x power, held to 1.6% at 1 x     spec
 
 ``evaporite64`` has the same supply pads and grid rules, and its drop is
 judged against the same limit at its own workload power. Its figures come
-from its whole sign-off run, which has not been made yet:
+from the workload run of its own bench at the typical corner, in its whole
+sign-off run:
 
-============================== ========== ==========
-Figure                         Value      Run
-============================== ========== ==========
-power, workload                TBD        TBD
-of which clock trees           TBD        TBD
-of which pads                  TBD        TBD
-of which SRAMs                 TBD        TBD
-static IR drop, each rail      TBD        TBD
-static IR drop, 1.25 x power   TBD        TBD
-============================== ========== ==========
+============================== =========================================== ==========
+Figure                         Value                                       Run
+============================== =========================================== ==========
+power, workload                57.1 mW                                     signoff-9
+of which clock trees           8.9 mW                                      signoff-9
+of which pads                  6.9 mW                                      signoff-9
+of which SRAMs                 1.8 mW                                      signoff-9
+static IR drop, VDD            0.485% (5.82 mV) at 1 x the workload's      signoff-9
+                               power
+static IR drop, VSS            0.40% (4.84 mV) at 1 x the workload's power signoff-9
+static IR drop, 1.25 x power   0.61% (7.3 mV) on VDD, 0.50% (6.1 mV) on    signoff-9
+                               VSS, scaled from the 1 x figures
+============================== =========================================== ==========
 
 Reserved north-east corner
 --------------------------
@@ -295,9 +344,9 @@ north side's I/O VDD (pad 29) and the east side's ``wf_data[0]`` (pad 28).
 On ``evaporite64`` the square is 378.00 um, a fifth of its core side, and
 spans (1,874.64, 1,874.88) to (2,252.64, 2,252.88) um in its die
 coordinates. The same pads are nearest to it. In e64-route-2 the route
-stage reported it empty in the routed layout. The check of the DEF and the
-final GDS (``make e64-check-final``) runs in the derivative's sign-off, and
-its result is TBD.
+stage reported it empty in the routed layout. In signoff-9 the routed layout
+check (``make e64-check-final``) found it empty in the DEF and in the final
+GDS, and the GDS merge found it empty on every layer.
 
 Pad map
 -------
@@ -503,9 +552,9 @@ Counts and shift cycles are those of route-3 and of the netlist flush of
 
 ``evaporite64`` has 9,879 flops in the same three chains, 3,293 each, with
 2, 0 and 1 lock-up latches as above (scan stage of e64-route-2). Its
-chains shift by the same rule, chain 0 one cycle short of its length. Their
-flush on its routed netlist (``make e64-gate``) runs in its sign-off, and its
-result is TBD.
+chains shift by the same rule, chain 0 one cycle short of its length. In
+signoff-9 all three chains flushed on its routed netlist (``make e64-gate``)
+with ``spi_cs_n`` at either level.
 
 The tester runs scan as follows:
 
@@ -681,10 +730,11 @@ routed netlist of release 1.2's ECO (run signoff-7) the polls
 of steps 6 and 12 saw the result 5,599 and 5,600 core cycles after the start
 frame, because one read frame takes about 400 core cycles at 15 MHz, and the
 monitor saw 233 functional accesses before BIST, 28 edges of ``A_BIST_EN``
-and no violation. The same figures for the routed netlist of
-``evaporite64`` come from its sign-off run and are TBD. Step 17 also clears
-``TRK_ENABLE`` and ``WF_ENABLE``. On a board the host should write the value
-it wants for them instead.
+and no violation. On the routed netlist of ``evaporite64`` (run signoff-9)
+both runs passed with ``STATUS`` = 0x00000040, the polls saw the result
+5,599 and 5,600 core cycles after the start frame, and the monitor saw no
+violation. Step 17 also clears ``TRK_ENABLE`` and ``WF_ENABLE``. On a board
+the host should write the value it wants for them instead.
 
 ``make bist-bridge-netlist`` runs the same procedure on a copy of the netlist
 in which bits 4 and 5 of map bank 1's outputs are joined as a wired-AND. The
@@ -735,9 +785,12 @@ The target fails on any marker of either deck, on a deck that does not
 finish or exits with an error, and on a report that it cannot read, and it
 lists the 15 pad input nets with the markers on each. On the GDS of route-3
 both decks gave no marker, in 1,604 s and 1,529 s side by side (about 5 GB
-each); ``make signoff`` runs them beside the sign-off command. ``make
-antenna-gds-fault`` draws a Metal2 antenna of 115,000 um2 from
-``host_irq``'s pad input into the empty corner and must fail. A third copy,
+each); ``make signoff`` runs them beside the sign-off command, and ``make
+signoff-e64`` does the same for ``evaporite64``. On its GDS (run signoff-9)
+neither deck gave a marker, in 1,838 s and 1,699 s, and all 15 pad input
+nets were clean. ``make antenna-gds-fault`` draws a Metal2 antenna of
+115,000 um2 from ``host_irq``'s pad input into the empty corner and must
+fail. A third copy,
 in which only diffusion under the diode marker protects a gate, is not part
 of the target: it counts no driver at all and flags 2,075 markers on 647
 core gates whose drivers are joined at or below the failing layer (record
@@ -809,20 +862,22 @@ cell from a free one of that kind is 128.3 um to 145.4 um, except the flop
 157.4 um away. A next ECO that needs a flop there must take one from a
 neighbouring group or use new cells.
 
-In ``evaporite64`` (e64-route-2) the groups stand on a grid of 157.5 um,
-a twelfth of its core side. Its 115 groups take 2.26% of the other logic
-cells' area, and the farthest logic cell is 143.8 um from a group.
+In ``evaporite64`` (e64-route-2, checked in signoff-9) the groups stand on a
+grid of 157.5 um, a twelfth of its core side. Its 115 groups take 2.24% of
+the other logic cells' area, and the farthest logic cell is 141.9 um from a
+group with a free cell of every kind.
 
 Open items
 ----------
 
-- Release 1.2 is signed off by its whole run, signoff-7, and its release
-  run, with nothing pending; release 1.1 by signoff-5. The items below are
-  limits of what was checked, not failures.
-- Release 1.3 (``evaporite64``) is not signed off: its whole sign-off run
-  (``make signoff-e64``) has not been made, so its power, drop, sign-off
-  timing, scan flush, netlist BIST and the check of its final GDS are TBD,
-  and its hand-off views are not yet committed.
+- Release 1.3 (``evaporite64``) is signed off by its whole run, signoff-9,
+  and its release run, release-1.3. Release 1.2 is signed off by its whole
+  run, signoff-7, and its release run, with nothing pending, and release 1.1
+  by signoff-5. The items below are limits of what was checked, not
+  failures.
+- On both chips the static drop at 1.25 x the workload's power is scaled
+  from the analysis at 1 x, which is static and linear in current. No
+  analysis was run at 1.25 x.
 - There are no ATPG patterns or stuck-at coverage figure for the scan
   chains, because no ATPG tool is installed on the machine that built the
   chip. The chains are flushed on the routed netlist, which shows that they

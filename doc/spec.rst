@@ -592,8 +592,7 @@ Pads stay 14 a side in ``evaporite``'s order, spread along the longer edge
 
 The routed layouts compare as follows. Release 1.2's figures come from
 route-3 and its sign-off run signoff-7, and the derivative's from its layout
-e64-route-2. Its power comes from its own sign-off run, which has not been
-made yet.
+e64-route-2 and its sign-off run signoff-9.
 
 ================================ ====================== ======================
 Figure                           ``evaporite``          ``evaporite64``
@@ -602,10 +601,10 @@ core side ``S``                  1,787.9 um             1,890.0 um
 die                              2,513.7 um, 6.32 mm2   2,615.76 um, 6.84 mm2
 reserved corner                  359.1 um               378.0 um
 utilization at the end           52.9%                  52.4%
-spare groups                     97, 2.23%              115, 2.26%
-farthest cell from a group       146.3 um               143.8 um
+spare groups                     97, 2.23%              115, 2.24%
+farthest cell from a group       146.3 um               141.9 um
 decap                            53.9% of row sites     53.1% of row sites
-power, workload                  48.1 mW                TBD
+power, workload                  48.1 mW                57.1 mW
 ================================ ====================== ======================
 
 The own floorplan check at the end of the derivative's flow holds its

@@ -7,39 +7,46 @@ nanoseconds at the slow corner unless the record says otherwise. Placed runs
 use ideal clocks and placement parasitics, so hold before the clock trees is
 shown only to find the paths that will need repair.
 
-========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
-Run        Stage          Commit    Setup    TNS     Hold    Overflow   DRC     Area (um2)   Record
-========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
-syn-1      synthesis      39bec2d*  -        -       -       -          -       2,371,585    syn-1
-syn-2      synthesis      39bec2d   -        -       -       -          -       2,243,569    syn-1
-place-1    placed timing  a678741   +0.415   0.000   -0.541  -          -       906,948      place-1
-route-1    routed (flow)  e6879e9   +0.614   0.000   +0.232  1          6       959,498      route-1
-signoff-1  sign-off       e6879e9   +0.656   0.000   +0.088  1          31,054  959,498      signoff-1
-mut-1      mutants        5df2268   -        -       -       -          -       -            closure-tests
-units-1    unit count     ba2a7d4   -        -       -       -          -       733,210      closure-tests
-mut-2      mutants        ba2a7d4   -        -       -       -          -       -            closure-tests
-route-2    routed (flow)  4c6067a   +0.643   0.000   +0.236  1          0       958,368      route-2
-signoff-2  slack only     4c6067a   +0.702   0.000   +0.082  -          -       -            signoff-3
-signoff-3  sign-off       45002d7   +0.702   0.000   +0.082  1          573     958,368      signoff-3
-signoff-4  sign-off       722c6eb   +0.702   0.000   +0.082  1          0       958,368      release-1.0
-release    release bars   722c6eb   +0.702   0.000   +0.082  1          0       958,368      release-1.0
-antenna-1  antenna decks  722c6eb   -        -       -       -          0       -            closure-antenna
-timing-1   slack only     tree*     +0.348   0.000   +0.084  -          -       -            closure-ports
-timing-2   slack only     tree*     +0.489   0.000   +0.068  -          -       -            closure-ports
-timing-3   slack only     tree*     +0.489   0.000   +0.073  -          -       -            closure-ports
-timing-4   slack only     tree*     +0.489   0.000   +0.100  -          -       -            closure-ports
-mut-3      mutants        3449ae2   -        -       -       -          -       -            closure-mutant17
-route-3    routed (flow)  7f9b587   +0.419   0.000   +0.220  1          0       987,495      closure-ports
-timing-5   slack only     7f9b587   +0.489   0.000   +0.085  -          -       -            closure-ports
-antenna-2  antenna decks  7f9b587   -        -       -       -          0       -            closure-antenna
-signoff-5  sign-off       1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
-release    release bars   1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
-eco-1      ECO (routed)   0a2e414   +0.489   0.000   +0.091  -          0       -            eco-1
-signoff-6  sign-off       45c9d3f   +0.489   0.000   +0.091  -          0       991,690      signoff-6
-eco-2      ECO (routed)   7897053   +0.489   0.000   +0.091  -          0       -            eco-2
-signoff-7  sign-off       46691c7   +0.489   0.000   +0.091  -          0       991,693      release-1.2
-release    release bars   46691c7   +0.489   0.000   +0.091  -          0       991,693      release-1.2
-========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
+=========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
+Run         Stage          Commit    Setup    TNS     Hold    Overflow   DRC     Area (um2)   Record
+=========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
+syn-1       synthesis      39bec2d*  -        -       -       -          -       2,371,585    syn-1
+syn-2       synthesis      39bec2d   -        -       -       -          -       2,243,569    syn-1
+place-1     placed timing  a678741   +0.415   0.000   -0.541  -          -       906,948      place-1
+route-1     routed (flow)  e6879e9   +0.614   0.000   +0.232  1          6       959,498      route-1
+signoff-1   sign-off       e6879e9   +0.656   0.000   +0.088  1          31,054  959,498      signoff-1
+mut-1       mutants        5df2268   -        -       -       -          -       -            closure-tests
+units-1     unit count     ba2a7d4   -        -       -       -          -       733,210      closure-tests
+mut-2       mutants        ba2a7d4   -        -       -       -          -       -            closure-tests
+route-2     routed (flow)  4c6067a   +0.643   0.000   +0.236  1          0       958,368      route-2
+signoff-2   slack only     4c6067a   +0.702   0.000   +0.082  -          -       -            signoff-3
+signoff-3   sign-off       45002d7   +0.702   0.000   +0.082  1          573     958,368      signoff-3
+signoff-4   sign-off       722c6eb   +0.702   0.000   +0.082  1          0       958,368      release-1.0
+release     release bars   722c6eb   +0.702   0.000   +0.082  1          0       958,368      release-1.0
+antenna-1   antenna decks  722c6eb   -        -       -       -          0       -            closure-antenna
+timing-1    slack only     tree*     +0.348   0.000   +0.084  -          -       -            closure-ports
+timing-2    slack only     tree*     +0.489   0.000   +0.068  -          -       -            closure-ports
+timing-3    slack only     tree*     +0.489   0.000   +0.073  -          -       -            closure-ports
+timing-4    slack only     tree*     +0.489   0.000   +0.100  -          -       -            closure-ports
+mut-3       mutants        3449ae2   -        -       -       -          -       -            closure-mutant17
+route-3     routed (flow)  7f9b587   +0.419   0.000   +0.220  1          0       987,495      closure-ports
+timing-5    slack only     7f9b587   +0.489   0.000   +0.085  -          -       -            closure-ports
+antenna-2   antenna decks  7f9b587   -        -       -       -          0       -            closure-antenna
+signoff-5   sign-off       1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
+release     release bars   1fa7f91   +0.489   0.000   +0.085  1          0       987,494      release-1.1
+eco-1       ECO (routed)   0a2e414   +0.489   0.000   +0.091  -          0       -            eco-1
+signoff-6   sign-off       45c9d3f   +0.489   0.000   +0.091  -          0       991,690      signoff-6
+eco-2       ECO (routed)   7897053   +0.489   0.000   +0.091  -          0       -            eco-2
+signoff-7   sign-off       46691c7   +0.489   0.000   +0.091  -          0       991,693      release-1.2
+release     release bars   46691c7   +0.489   0.000   +0.091  -          0       991,693      release-1.2
+e64-syn-1   synthesis      32d49cb   -        -       -       -          -       2,375,141    e64-syn-1
+e64-route-1 routed (flow)  32d49cb*  +0.119   0.000   +0.230  1          0       1,154,348    e64-route-2
+e64-route-2 routed (flow)  32d49cb   +0.290   0.000   +0.203  1          0       1,170,976    e64-route-2
+e64-mut-1   mutants        32d49cb   -        -       -       -          -       -            e64-function
+signoff-8   sign-off       7e47847   +0.353   0.000   +0.103  -          0       1,170,976    release-1.3
+signoff-9   sign-off       7e47847   +0.353   0.000   +0.103  -          0       1,170,976    release-1.3
+release     release bars   7e47847   +0.353   0.000   +0.103  -          0       1,170,976    release-1.3
+=========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
 ``evaporite_core``. timing-1 to timing-4 ran on uncommitted trees between
@@ -63,6 +70,16 @@ on one clean-checkout build (record release-1.2); eco-2's slack is
 signoff-7's. For antenna-1 and antenna-2 the DRC
 column gives the markers of the two antenna decks on the GDS. From timing-1
 on, setup and hold count the bond pads on the ports.
+The rows from e64-syn-1 on are release 1.3's, the 64-lag derivative
+``evaporite64`` in ``build/e64``. e64-route-1 was made with the first
+estimate of the routed cell area (1,130,000 um2) in ``e64/flow.mk`` in place
+of its own result, which e64-route-2 uses; the e64 runs were made on the
+working tree just before the named commit, which holds the same files, and
+e64-route-2's routed DEF is the one that the commit rebuilds. signoff-8 is
+the whole sign-off run of that layout in the working checkout without
+``--record``, and signoff-9 and the fourth ``release`` row are release
+1.3's whole run from a clean checkout and its release run on the same build
+(record release-1.3).
 Records of the closure of each class that signoff-1 failed are
 closure-outline, closure-slits, closure-feeds, closure-fill, closure-floorplan
 and closure-tests.
