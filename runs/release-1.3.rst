@@ -73,7 +73,10 @@ check still reads its own figures. Those rows gained one, ``bench_map_lags``
 fails on a printed figure that the file lacks, so release 1.2's bench
 figures were renewed with ``signoff run signoff/evaporite_eco.toml --only
 lock,design,bench --record`` (all twelve runs passed at 24 lanes, with the
-same 2 and 16 as before).
+same 2 and 16 as before). Before the renewal, ``--only bench,record`` on
+release 1.2's configuration failed with "1 figures are not in
+runs/signoff.csv (--record writes them): bench_map_lags"; on the committed
+file, with the ``evaporite64`` rows in, it passes (``record`` 4 of 4).
 
 Own checks of ``make signoff-e64``, each passed:
 
