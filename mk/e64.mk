@@ -37,7 +37,7 @@ outline-guard-fault:
 	    || { cat $(E64_BUILD)-guard.log; echo "make $$wrong failed, but not at the outline guard"; exit 1; }; \
 	done; rm -f $(E64_BUILD)-guard.log; echo "the outline guard stopped both wrong pairings, as it should"
 
-.PHONY: e64-ir-125
+.PHONY: e64-ir-125 e64-power-record
 .PHONY: e64-src e64-synth e64-units e64 e64-timing e64-final e64-views e64-update-views e64-picture e64-check-final \
   e64-port-timing e64-path-classes e64-unit-picture e64-gate signoff-e64 e64-signoff-run
 
@@ -89,6 +89,9 @@ e64-port-timing: e64
 e64-ir-125: e64-final
 	$(E64_MAKE) ir-125
 	$(E64_MAKE) ir-125-fault
+e64-power-record:
+	$(E64_MAKE) power-record
+	$(E64_MAKE) power-record-fault
 e64-unit-picture: e64
 	$(E64_MAKE) unit-picture
 e64-path-classes: e64

@@ -223,3 +223,39 @@ e64-mutant17-fault:
 	grep -q "^MUTANT17 POINT B: .*read data unknown" $(MUTANT17_DIR)/fault/error.log
 	grep -q "^MUTANT17 E64 FAIL: point B cannot be judged" $(MUTANT17_DIR)/fault/error.log
 	echo "compare_runs failed both, as it should"
+
+# Power record of a layout on the workload: power by class, by unit (generated cells charged to the registers
+# that they feed), clock trees with the clock-pin power of every register, clock gates with their enable duty,
+# registers on ungated clocks, and the largest nets. It reads the power check's files of a sign-off run on the
+# layout, in POWER_RECORD_OUT.
+POWER_RECORD_OUT ?= $(SIGNOFF_OUT)
+POWER_RECORD_DIR ?= $(S)/power_record
+POWER_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+POWER_RECORD_INPUTS = report.json power/instances.tsv activity/activity.tcl layout/final.def layout/final.v \
+  parasitics/typ_1p20V_25C.spef
+power_record = $(PYTHON) scripts/power_record.py --report $(1)/report.json --table $(2) \
+  --activity $(1)/activity/activity.tcl --netlist $(1)/layout/final.v $(foreach lib,$(POWER_LIBS),--liberty $(lib)) \
+  --spef $(1)/parasitics/typ_1p20V_25C.spef --pins $(POWER_RECORD_DIR)/pins.tsv --out $(3)
+
+.PHONY: power-record power-record-fault
+power-record:
+	for file in $(POWER_RECORD_INPUTS); do test -f $(POWER_RECORD_OUT)/$$file \
+	  || { echo "POWER RECORD FAIL: no $(POWER_RECORD_OUT)/$$file"; exit 1; }; done
+	rm -rf $(POWER_RECORD_DIR) && mkdir -p $(POWER_RECORD_DIR)
+	PP_LIBS="$(POWER_LIBS)" PP_LEFS="$(LEF_FILES)" PP_DEF=$(POWER_RECORD_OUT)/layout/final.def \
+	  PP_SPEF=$(POWER_RECORD_OUT)/parasitics/typ_1p20V_25C.spef PP_ACTIVITY=$(POWER_RECORD_OUT)/activity/activity.tcl \
+	  PP_OUT=$(POWER_RECORD_DIR)/pins.tsv openroad -exit -no_splash -threads 4 -log $(POWER_RECORD_DIR)/pins.log \
+	  scripts/power_pins.tcl > $(POWER_RECORD_DIR)/pins.out 2>&1 || { tail -20 $(POWER_RECORD_DIR)/pins.out; exit 1; }
+	grep "^POWER PINS registers" $(POWER_RECORD_DIR)/pins.out
+	$(call power_record,$(POWER_RECORD_OUT),$(POWER_RECORD_OUT)/power/instances.tsv,$(POWER_RECORD_DIR))
+
+# a power table that lacks a register must stop the record
+power-record-fault:
+	mkdir -p $(POWER_RECORD_DIR)/fault
+	awk 'NR == 1 || !(/\$$_DFF/ && !cut++)' $(POWER_RECORD_OUT)/power/instances.tsv > $(POWER_RECORD_DIR)/fault/instances.tsv
+	if $(call power_record,$(POWER_RECORD_OUT),$(POWER_RECORD_DIR)/fault/instances.tsv,$(POWER_RECORD_DIR)/fault) \
+	  > $(POWER_RECORD_DIR)/fault/record.log; then echo "power_record passed a table without a register"; exit 1; fi
+	grep "^POWER RECORD FAIL: 1 instances differ between the power table and the netlist" $(POWER_RECORD_DIR)/fault/record.log
+	echo "power_record failed the cut table, as it should"
