@@ -163,3 +163,4 @@ e64-signoff-run: $(S)/final/evaporite.gds $(S)/synth/synth.v
 	$(MAKE) bist-bridge-netlist ECO_SRC=$(E64_SRC) ECO_BUILD=$(E64_BUILD) GATE_NETLIST=$(ROUTED_NETLIST) \
 	  || failed="$$failed bist-bridge-netlist"; \
 	if [ -n "$$failed" ]; then echo "make signoff-e64: failed:$$failed"; exit 1; fi; echo "make signoff-e64: all passed"
+include mk/power.mk

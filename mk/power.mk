@@ -1,0 +1,91 @@
+# Release 1.4: evaporite64 with its power recovered, included by mk/e64.mk
+#
+# The sources are release 1.3's copy with e64/power.patch applied on top, made afresh in build/e64/power/src. The
+# outline and flow settings are e64/power.mk, and everything it builds is in build/e64/power, so that release 1.3's
+# stages and digest stay as they were.
+POWER_BUILD = $(E64_BUILD)/power
+POWER_SRC = $(POWER_BUILD)/src
+POWER_FLOW = $(POWER_BUILD)/flow
+POWER_PATCHES = $(E64_PATCHES) e64/power.patch
+POWER_RTL = $(POWER_SRC)/rtl/evaporite_pkg.sv $(addprefix $(POWER_SRC)/,$(filter-out rtl/evaporite_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+POWER_SIGNOFF_OUT = build/signoff/evaporite64-power
+POWER_VARS = BUILD_DIR=$(POWER_FLOW) RTL="$(POWER_RTL)" DESIGN_SETTINGS=e64/power.mk ROUTED_DB=$(POWER_FLOW)/route/route.odb \
+  VIEWS_DIR=$(POWER_BUILD)/views COMMITTED_VIEWS=e64/power/views SIGNOFF_OUT=$(POWER_SIGNOFF_OUT) \
+  GATE_DIR=$(POWER_BUILD)/gate GATE_ROOT=$(POWER_SRC) UNITS_DIR=$(POWER_BUILD)/units \
+  SCAN_CHAIN_REPORT=$(POWER_FLOW)/scan/chains.txt
+POWER_MAKE = $(MAKE) --no-print-directory $(POWER_VARS)
+POWER_THREADS = 8
+
+# release 1.3's routed DEF, which its build must still give
+E64_DEF_SHA256 = 6b9275db84031b9478c7df50e118d8040bb1916f220bdde9d11a2eb96e16b341
+
+.PHONY: power-src power-synth power power-timing power-cts power-final power-views power-update-views power-picture \
+  power-power-record earlier-releases \
+  power-gate signoff-power power-signoff-run check-e64
+
+# the copy, made as e64-src makes release 1.3's, with one more patch
+power-src:
+	$(MAKE) --no-print-directory e64-src E64_SRC=$(POWER_SRC) E64_PATCHES="$(POWER_PATCHES)"
+
+power-synth: power-src
+	$(POWER_MAKE) synth FLOW_THREADS=$(POWER_THREADS)
+power: power-src
+	$(POWER_MAKE) route FLOW_THREADS=$(POWER_THREADS)
+power-timing: power-src
+	$(POWER_MAKE) timing FLOW_THREADS=$(POWER_THREADS)
+power-cts: power-src
+	$(POWER_MAKE) cts FLOW_THREADS=$(POWER_THREADS)
+power-final: power
+	$(POWER_MAKE) final FLOW_THREADS=$(POWER_THREADS)
+power-views: power-final
+	$(POWER_MAKE) views FLOW_THREADS=$(POWER_THREADS)
+power-update-views: power-final
+	$(POWER_MAKE) update-views FLOW_THREADS=$(POWER_THREADS)
+power-picture: power-final
+	$(POWER_MAKE) picture-final
+power-gate: power
+	$(POWER_MAKE) gate GATE_NETLIST=$(POWER_FLOW)/route/route.v
+	$(POWER_MAKE) eco-gate-faults GATE_NETLIST=$(POWER_FLOW)/route/route.v
+power-power-record:
+	$(POWER_MAKE) power-record
+	$(POWER_MAKE) power-record-fault
+
+# The earlier releases' routed DEFs, which their builds from this tree must give again
+check-e64:
+	@if echo "$(E64_DEF_SHA256)  $(E64_FLOW)/route/route.def" | sha256sum --check --status; then \
+	  echo "e64: routed DEF equals release 1.3's ($(E64_DEF_SHA256))"; \
+	else echo "e64: $(E64_FLOW)/route/route.def differs from release 1.3's routed DEF"; \
+	  sha256sum $(E64_FLOW)/route/route.def; exit 1; fi
+earlier-releases: e64 eco
+	$(MAKE) --no-print-directory check-e64
+
+# Sign-off of release 1.4: the copy, its layout and GDS, the sign-off command on its configuration, the project's
+# own checks on its layout and the power record. Every part runs, and the target fails if any part failed. Then
+# releases 1.1 to 1.3 are rebuilt from the tree and held to their digests.
+signoff-power: power-src
+	$(POWER_MAKE) power-signoff-run FLOW_THREADS=$(POWER_THREADS)
+	$(MAKE) --no-print-directory earlier-releases
+
+power-signoff-run: $(S)/final/evaporite.gds $(S)/synth/synth.v
+	failed=""; \
+	$(MAKE) views || failed="$$failed views"; \
+	( $(MAKE) antenna-gds > $(ANTENNA_LOG) 2>&1 ) & antenna=$$!; \
+	signoff run signoff/evaporite64_power.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	wait $$antenna || failed="$$failed antenna-gds"; tail -40 $(ANTENNA_LOG); \
+	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) port-timing || failed="$$failed port-timing"; \
+	$(MAKE) ir-125 || failed="$$failed ir-125"; \
+	$(MAKE) ir-125-fault || failed="$$failed ir-125-fault"; \
+	$(MAKE) power-record || failed="$$failed power-record"; \
+	$(MAKE) power-record-fault || failed="$$failed power-record-fault"; \
+	$(MAKE) check-bond-pad || failed="$$failed check-bond-pad"; \
+	$(MAKE) check-final || failed="$$failed check-final"; \
+	$(MAKE) check-final-fault || failed="$$failed check-final-fault"; \
+	$(MAKE) spares-used-fault || failed="$$failed spares-used-fault"; \
+	$(MAKE) e64-check-pad-map-run || failed="$$failed e64-check-pad-map"; \
+	$(MAKE) gate GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed gate"; \
+	$(MAKE) eco-gate-faults GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed gate-faults"; \
+	$(MAKE) bist-bridge-rtl ECO_SRC=$(POWER_SRC) ECO_BUILD=$(POWER_BUILD) || failed="$$failed bist-bridge-rtl"; \
+	$(MAKE) bist-bridge-netlist ECO_SRC=$(POWER_SRC) ECO_BUILD=$(POWER_BUILD) GATE_NETLIST=$(ROUTED_NETLIST) \
+	  || failed="$$failed bist-bridge-netlist"; \
+	if [ -n "$$failed" ]; then echo "make signoff-power: failed:$$failed"; exit 1; fi; echo "make signoff-power: all passed"

@@ -1,0 +1,204 @@
+include = "signoff/evaporite64.limits.toml"
+name = "evaporite64-power"
+design = "e64/power/design.json"
+
+# Release 1.4: evaporite64 with its core power recovered. The design and benches are release 1.3's copy with
+# e64/power.patch on top (mk/power.mk), and the layout is its own, in build/e64/power, with release 1.3's outline,
+# pad ring, modes, corners, budgets, checks, faults and workload.
+[vars]
+layout = "build/e64/power/flow/final/evaporite.def"
+
+[files]
+synth = "build/e64/power/flow/synth/synth.v"
+def = "$layout"
+gds = "build/e64/power/flow/final/evaporite.gds"
+
+# The pad ring's views join the kit's: the layout holds pads, corners and pad fillers.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# pad views of each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# SRAMs of the kit
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# frame port launch clock, core_clk/4 like wf_clk
+[[timing.clock]]
+name = "wf_launch"
+modes = ["func", "mbist"]
+period_ns = 33.333
+
+# tester budgets against core_clk at its pin
+[[timing.port]]
+name = "scan_in*"
+input_ns = [2.0, 5.0]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [2.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [2.0, 5.0]
+
+[[timing.port]]
+name = "spi_*"
+modes = ["shift"]
+input_ns = [2.0, 5.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "wf_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# output pads into the board
+[[timing.macro_pin]]
+name = ["u_pad_wf_clk/pad", "u_pad_wf_frame/pad", "u_pad_wf_data_*/pad", "u_pad_spi_miso/pad", "u_pad_host_irq/pad", "u_pad_scan_out_*/pad"]
+reason = "Every output is rated for 10 pF on the board. The pads' Liberty limits (0.66 pF for 4 mA, 2.1 pF for 16 mA) lie below that, while their delay tables reach 10 and 15 pF."
+
+# crossings in the test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In test mode the reset synchronizers are bypassed and rst_n acts directly. The tester holds it steady through shift and capture."
+
+# reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "mbist"]
+reason = "rst_n acts directly in the SPI domain. spi_sck is stopped when it rises, because a frame starts at least 50 ns later."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through reset_sync in the core and sample domains."
+
+# sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.wr_gray", "u_core.u_fifo.drop_gray", "u_core.u_fifo.rd_gray"]
+reason = "Gray-coded write and read pointers and drop count, of which one bit changes per write, read or dropped pair."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.g_entry*"]
+reason = "A FIFO word is read only below the synchronized write pointer, two sample clocks after it was written."
+
+# SPI
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.u_write_sync.src_toggle", "u_core.u_spi.u_read_sync.src_toggle", "spi_cs_n"]
+reason = "Request toggles from the SPI clock, and spi_cs_n high, which arms the core."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.wr_addr", "u_core.u_spi.wr_data", "u_core.u_spi.rd_addr"]
+reason = "Held address and data change only at the end of the next frame of their kind, and the core reads them after the request toggle has been synchronized."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.read_hold"]
+reason = "The core loads the read holding register within a few core cycles of the read request, and the SPI side copies it eight sck periods later (over 500 ns at 15 MHz). The frame's timing qualifies it, not a synchronizer."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.armed"]
+reason = "armed rises once after rst_n, while spi_cs_n is high and spi_sck is stopped. It only lets spi_cs_n reset the framing flops."
+
+# scan, added by the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched into three chains after global placement, and scan_out is held low outside test mode."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lock-up latches where a scan chain passes from one clock tree to another."
+
+# floorplan targets
+[[fault]]
+name = "damaged_floorplan"
+build = "python3 tests/faults/damage_def.py build/e64/power/flow/scan/scan.def build/e64/power/flow/scan/scan.def"
+needs = ["build/e64/power/flow/scan/scan.def"]
+command = "python3 scripts/check_floorplan.py build/e64/power/flow/scan/scan.def --geometry build/e64/power/flow/floorplan/geometry.tcl"
+says = "FLOORPLAN FAIL"
+
+# 48-lag cases at 32 lanes
+[[fault]]
+patch = "tests/faults/e64_cases_48lag.patch"
+fails = "bench"
+
+[power]
+workload = "+test=workload +case_set=lanes32"
+
+# release 1.4's power bar: the core supply 10% under release 1.3's 50.2 mW (signoff-12), the pads no higher
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 45.2
+
+[[goal]]
+figure = "pad_power_mw"
+max = 6.919
+
+# committed hand-off views, held to the ones that make views builds from this layout
+[[rebuilt]]
+committed = "e64/power/views/lef/*.lef"
+built = "build/e64/power/views/lef/*.lef"
+
+[[rebuilt]]
+committed = "e64/power/views/lib/*.lib"
+built = "build/e64/power/views/lib/*.lib"
+
+[[rebuilt]]
+committed = "e64/power/views/sdc/*.sdc"
+built = "build/e64/power/views/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "e64/power/views/*.csv"
+built = "build/e64/power/views/*.csv"
+
+[[rebuilt]]
+committed = "e64/power/views/scan_chains.txt"
+built = "build/e64/power/views/scan_chains.txt"
