@@ -20,7 +20,7 @@ POWER_THREADS = 8
 E64_DEF_SHA256 = 6b9275db84031b9478c7df50e118d8040bb1916f220bdde9d11a2eb96e16b341
 
 .PHONY: power-src power-synth power power-timing power-cts power-final power-views power-update-views power-picture \
-  power-power-record earlier-releases \
+  power-power-record power-mutants earlier-releases \
   power-gate signoff-power power-signoff-run check-e64
 
 # the copy, made as e64-src makes release 1.3's, with one more patch
@@ -50,6 +50,12 @@ power-power-record:
 	$(POWER_MAKE) power-record
 	$(POWER_MAKE) power-record-fault
 
+# Mutants 21, 26 and 98 of release 1.4's mutation check, which survive the locked bench: each on a copy of the
+# patched sources, with output traces compared with the design's in the twelve bench runs and in seven runs with
+# memory BIST started under test_mode, and a control (mutant 21 in every group) that must differ.
+power-mutants: power-src
+	tests/mutants/run.sh
+
 # The earlier releases' routed DEFs, which their builds from this tree must give again
 check-e64:
 	@if echo "$(E64_DEF_SHA256)  $(E64_FLOW)/route/route.def" | sha256sum --check --status; then \
@@ -78,6 +84,7 @@ power-signoff-run: $(S)/final/evaporite.gds $(S)/synth/synth.v
 	$(MAKE) ir-125-fault || failed="$$failed ir-125-fault"; \
 	$(MAKE) power-record || failed="$$failed power-record"; \
 	$(MAKE) power-record-fault || failed="$$failed power-record-fault"; \
+	tests/mutants/run.sh > $(POWER_BUILD)/mutants.log 2>&1 || failed="$$failed power-mutants"; tail -30 $(POWER_BUILD)/mutants.log; \
 	$(MAKE) check-bond-pad || failed="$$failed check-bond-pad"; \
 	$(MAKE) check-final || failed="$$failed check-final"; \
 	$(MAKE) check-final-fault || failed="$$failed check-final-fault"; \
