@@ -13,17 +13,20 @@ version, is listed in the tools folder's own notes (Tools, section Steps).
 
 Every release is built from the same tree:
 
-======= ================================= ================== ============== ==============================
-Release Sources                           Layout             Views          Sign-off
-======= ================================= ================== ============== ==============================
-1.1     ``rtl/``, ``tb/``                 ``build/flow``     ``views/``     ``make signoff-base``,
-                                                                            ``signoff/evaporite.toml``
-1.2     the tree with ``eco/*.patch``     ``build/eco/flow`` ``eco/views/`` ``make signoff``,
-        (``build/eco/src``)                                                 ``signoff/evaporite_eco.toml``
-1.3     the tree with ``eco/*.patch``     ``build/e64/flow`` ``e64/views/`` ``make signoff-e64``,
-        and ``e64/lanes32.patch``                                           ``signoff/evaporite64.toml``
+======= ================================= ======================== ==================== ==================================
+Release Sources                           Layout                   Views                Sign-off
+======= ================================= ======================== ==================== ==================================
+1.1     ``rtl/``, ``tb/``                 ``build/flow``           ``views/``           ``make signoff-base``,
+                                                                                        ``signoff/evaporite.toml``
+1.2     the tree with ``eco/*.patch``     ``build/eco/flow``       ``eco/views/``       ``make signoff``,
+        (``build/eco/src``)                                                             ``signoff/evaporite_eco.toml``
+1.3     the tree with ``eco/*.patch``     ``build/e64/flow``       ``e64/views/``       ``make signoff-e64``,
+        and ``e64/lanes32.patch``                                                       ``signoff/evaporite64.toml``
         (``build/e64/src``)
-======= ================================= ================== ============== ==============================
+1.4     release 1.3's copy with           ``build/e64/power/flow`` ``e64/power/views/`` ``make signoff-power``,
+        ``e64/power.patch``                                                             ``signoff/evaporite64_power.toml``
+        (``build/e64/power/src``)
+======= ================================= ======================== ==================== ==================================
 
 The flow
 --------
@@ -119,63 +122,85 @@ Targets of the two products
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 44 28
+   :widths: 24 32 22 22
 
    * - Task
      - ``evaporite`` (48 lags, releases 1.1 and 1.2)
      - ``evaporite64`` (64 lags, release 1.3)
+     - ``evaporite64`` (release 1.4)
    * - patched copy of the tree
      - ``make eco-src``
      - ``make e64-src``
+     - ``make power-src``
    * - synthesis
      - ``make synth``, ``make eco-synth``
      - ``make e64-synth``
+     - ``make power-synth``
    * - cells by unit
      - ``make unit-count``
      - ``make e64-units``
+     - none
    * - placed timing
      - ``make`` (``make timing``)
      - ``make e64-timing``
+     - ``make power-timing``
    * - routed layout
      - ``make base`` (1.1), ``make eco`` (1.2)
      - ``make e64``
+     - ``make power``
    * - routed DEF against its release
      - ``make check-base``, ``make check-eco``
+     - ``make check-e64``
      - none
    * - GDS
      - ``make final``, ``make eco-final``
      - ``make e64-final``
+     - ``make power-final``
    * - hand-off views, and their copy into the tree
      - ``make views``, ``make update-views``, ``make eco-views``,
        ``make eco-update-views``
      - ``make e64-views``, ``make e64-update-views``
+     - ``make power-views``, ``make power-update-views``
    * - picture of the routed layout
      - ``make picture-final``, ``make eco-picture``
      - ``make e64-picture``
+     - ``make power-picture``
    * - placement by unit
      - ``make unit-picture``
      - ``make e64-unit-picture``
+     - none
    * - routed layout check
      - ``make check-final``
      - ``make e64-check-final``
+     - in ``make signoff-power``
    * - port timing
      - ``make port-timing``
      - ``make e64-port-timing``
+     - in ``make signoff-power``
    * - worst path of each datapath class
      - ``make path-classes``
      - ``make e64-path-classes``
+     - none
    * - static drop at 1.25 x power, supply pad currents
      - ``make eco-ir-125`` (1.2)
      - ``make e64-ir-125``
+     - in ``make signoff-power``
    * - gate-level checks of the routed netlist
      - ``make gate``, ``make gate-faults``
      - ``make e64-gate``
+     - ``make power-gate``
    * - pad map in the integration notes, and its check
      - ``make pad-map RUN=NAME``, ``make check-pad-map``
      - ``make e64-pad-map RUN=NAME``, ``make e64-check-pad-map``
+     - the check in ``make signoff-power``
+   * - power record from a sign-off run
+     - none
+     - ``make e64-power-record``
+     - ``make power-power-record``
    * - whole sign-off
      - ``make signoff-base`` (1.1), ``make signoff`` (1.2)
      - ``make signoff-e64``
+     - ``make signoff-power``
 
 ``make picture`` draws the placed layout. ``make clock-report`` gives the
 clock tree by sink group, and ``make path-classes`` the worst setup path of

@@ -527,6 +527,89 @@ sign-off run signoff-9 judged the goals that cover D3 (runs table).
        a point: 52.4% in e64-route-2. The die-area goal passes in runs
        e64-goal and signoff-12.
 
+Review of release 1.4, power recovery
+-------------------------------------
+
+Release 1.4 is ``evaporite64`` with its core power cut by at least 10% on the
+sustained-tracking workload and the chip otherwise unchanged. Its plan was
+reviewed by one reviewer who had the requirements and the whole plan with
+the release 1.4 part, working cases against the built release 1.3. P1 to P6
+are the findings. The power record power-1 measured release 1.3 before any
+change, the attempts power-2 to power-4 each built a routed layout, and
+signoff-13 is release 1.4's whole run (runs table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan kept the die and let utilization follow the cell area, but
+       the floorplan check at the end of the flow holds 52% within a point.
+       With 698,804 um2 of SRAMs in a 1,889.76 um core, that bounds the
+       routed cell area to about 1.123 to 1.194 mm2 against 1.171 mm2 in
+       release 1.3, so removing about 2,660 two-input multiplexers would
+       already fail it.
+     - serious
+     - The band is a constraint of the release. The power record counts
+       each change's area, and a change that would leave the band is not
+       built in release 1.4.
+     - Routed cell area of each attempt (power-2 to power-4). The floorplan
+       check in signoff-13: AREA_P1
+   * - P2
+     - The plan offered weaker output pads. The only weaker pad's tables end
+       at 10 pF, below the board load with the bond pad, so the electrical
+       check and the pad map would change and ``spi_miso`` would lose about
+       4.3 ns against +0.29 ns of slack, to save about 0.5 mW.
+     - serious
+     - The pads keep their cells. The bar is on the core power
+       (``power_mw`` less ``pad_power_mw``) of at most 45.2 mW, with the pad
+       power at most 1% above release 1.3's.
+     - Goals ``core_power_mw`` and ``pad_power_mw`` of release 1.4's
+       configuration in signoff-13: GOALS_P2
+   * - P3
+     - The per-instance power table cannot be summed by unit, because
+       generated cells and nets carry no unit in their names and a flop's
+       clock-pin power is inside its internal power.
+     - minor
+     - Each generated cell is charged to the units of the registers and
+       SRAMs that its output reaches through logic (else to the registers
+       that drive it), and the clock-pin power of every register comes from
+       a run of the timer with its other pins quiet (``make
+       e64-power-record``).
+     - power-1: 0.000 mW of 57.065 mW left unattributed; clock pins 14.654 mW
+   * - P4
+     - Leaf fanout was named as a clock-tree lever, but the leaves already
+       drive eight sinks, the kit's fanout limit that the electrical check
+       enforces.
+     - minor
+     - Dropped. Release 1.4 keeps release 1.3's clock-tree settings.
+     - none needed
+   * - P5
+     - The workload uses the shortest sub-sum, so the transform and frame
+       port are busy about 51% of its cycles against about 7% at the
+       default of 3,750 pairs, and their savings count more in flight.
+     - minor
+     - The bar stays on the workload, and the power record ranks each
+       change by its expected saving on the workload and at the default
+       sub-sum.
+     - power-1, candidate table
+   * - P6
+     - The plan described the reflected broadcast as four 7-bit products.
+       Each group copy holds eight 7-bit values with the dump flag (57
+       flops), on the ungated core clock, while its data changes at most
+       once in two cycles.
+     - minor
+     - Description corrected. The copies take their group's chain clock,
+       whose gate opens exactly in the cycles after stage 1 can have
+       changed. A register-level change, with no data-flow review needed.
+     - power-1 gate duty table (chain gates 0.459), the locked bench on the
+       patched copy (power-function), power-2
+
 Mutation check
 --------------
 
@@ -585,3 +668,42 @@ passes.
        holding register in time, so no test with a running clock can see
        it.
      - bench, mut-2
+   * - 21 (1.4)
+     - In the soft-reset branch of group 0, ``group_dump_odd`` is loaded
+       with 1 instead of 0.
+     - Equal to the design at every port. Two cycles after the soft reset
+       ends, ``group_load[0]`` pulses once more and reloads the shadow words
+       of lanes 0 to 7. A shadow word leaves only by shifting during a drain,
+       only the last group's load starts a drain, and every real drain
+       start falls in the same cycle as group 0's load, which wins over the
+       shift and overwrites the extra words first. The same change in every
+       group starts an extra drain and fails the workload, and it is the
+       comparison's control.
+     - power-fn, ``make power-mutants``
+   * - 26 (1.4)
+     - The transform's step gate always open (``srst | accept`` stuck at 1
+       in its enable).
+     - Equal to the design at every port. ``step`` then counts between
+       passes instead of holding, but an accepted map or a soft reset sets it
+       to zero before any read, the address reaches the SRAM only with its
+       enable, and the DFT takes the delayed positions only in valid words.
+     - power-fn, ``make power-mutants``
+   * - 98 (1.4, control)
+     - The delay line's one-word cache never marked valid.
+     - Equal to the design at every port with ``test_mode`` low. Every access
+       then reads the SRAM, whose read register holds the word that the
+       cache would have given, and a write to that word clears the cache, so
+       a fresh read returns the same word in the same cycle. With
+       ``test_mode`` high and BIST run beside traffic, the mutant reads the
+       delay SRAM next to a change of ``bist_en``, which the macro forbids
+       and its model does not show (finding H5).
+     - power-fn, ``make power-mutants``
+
+On release 1.4 the check draws its mutants from the patched sources and
+catches 27 of 30 and 19 of 20 (power-fn). The bench is locked for this
+release, so no test could be added. Besides mutant 17, the survivors 21, 26
+and 98 are each equal to the design at every port. ``make power-mutants``
+runs each on a copy of the patched sources with the twelve bench runs and
+seven runs with BIST started under ``test_mode``, and compares their output
+traces with the design's: all are identical, while a control with mutant 21
+in every group differs.

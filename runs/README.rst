@@ -53,6 +53,12 @@ signoff-10  sign-off       a978d41   +0.489   0.000   +0.091  -          0      
 signoff-11  sign-off       a978d41   -        -       -       -          -       1,170,976    handoff-1
 signoff-12  sign-off       a978d41   +0.353   0.000   +0.103  -          0       1,170,976    handoff-1
 release     release bars   a978d41   +0.353   0.000   +0.103  -          0       1,170,976    handoff-1
+power-1     power record   02f9141   +0.353   0.000   +0.103  -          -       1,170,976    power-1
+power-2     routed (flow)  54f78e4*  +0.335   0.000   +0.266  -          0       1,174,291    power-2
+power-3     routed (flow)  54f78e4*  +0.294   0.000   +0.278  -          0       1,168,069    power-3
+power-4     routed (flow)  54f78e4   +0.369   0.000   +0.199  -          0       1,163,717    power-4
+power-fn    function       54f78e4   -        -       -       -          -       -            release-1.4
+power-dev   sign-off part  54f78e4   +0.438   0.000   +0.095  -          -       1,163,716    release-1.4
 =========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
@@ -96,6 +102,17 @@ e64-mutant17``. signoff-10 is release 1.2's whole run from a clean clone;
 signoff-11, release 1.3's beside it, was stopped by the kernel for want of
 memory, and signoff-12 and the last ``release`` row are its rerun and the
 release run on the same build.
+The rows from power-1 on are release 1.4, the power recovery of
+``evaporite64`` in ``build/e64/power``. power-1 is the power record of
+signoff-12's layout (``make e64-power-record``), with that run's slack.
+power-2 to power-4 are the three layouts built on the way, each measured by
+the sign-off command's power check alone on its routed DEF; power-2 and
+power-3 were made on the working tree with the parts of ``e64/power.patch``
+that their records name, and power-4 with the whole patch, on the working
+tree just before the named commit, which holds the same patch. power-fn ran the
+``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` checks on the
+patched copy, and power-dev every check but those, the layout decks and
+``rebuilt`` on power-4's routed DEF in the working build.
 Records of the closure of each class that signoff-1 failed are
 closure-outline, closure-slits, closure-feeds, closure-fill, closure-floorplan
 and closure-tests.
