@@ -16,11 +16,12 @@ POWER_VARS = BUILD_DIR=$(POWER_FLOW) RTL="$(POWER_RTL)" DESIGN_SETTINGS=e64/powe
 POWER_MAKE = $(MAKE) --no-print-directory $(POWER_VARS)
 POWER_THREADS = 8
 
-# release 1.3's routed DEF, which its build must still give
+# release 1.3's routed DEF, which its build must still give, and release 1.4's own
 E64_DEF_SHA256 = 6b9275db84031b9478c7df50e118d8040bb1916f220bdde9d11a2eb96e16b341
+POWER_DEF_SHA256 = cfb586bd0662f51f3a81227ecdc06b7903cacd34522ad9d96bd993b530dcf976
 
 .PHONY: power-src power-synth power power-timing power-cts power-final power-views power-update-views power-picture \
-  power-power-record power-mutants earlier-releases \
+  power-power-record power-mutants earlier-releases check-power \
   power-gate signoff-power power-signoff-run check-e64
 
 # the copy, made as e64-src makes release 1.3's, with one more patch
@@ -64,6 +65,11 @@ check-e64:
 	  sha256sum $(E64_FLOW)/route/route.def; exit 1; fi
 earlier-releases: e64 eco
 	$(MAKE) --no-print-directory check-e64
+check-power:
+	@if echo "$(POWER_DEF_SHA256)  $(POWER_FLOW)/route/route.def" | sha256sum --check --status; then \
+	  echo "power: routed DEF equals release 1.4's ($(POWER_DEF_SHA256))"; \
+	else echo "power: $(POWER_FLOW)/route/route.def differs from release 1.4's routed DEF"; \
+	  sha256sum $(POWER_FLOW)/route/route.def; exit 1; fi
 
 # Sign-off of release 1.4: the copy, its layout and GDS, the sign-off command on its configuration, the project's
 # own checks on its layout and the power record. Every part runs, and the target fails if any part failed. Then

@@ -164,9 +164,9 @@ needs = ["build/e64/power/flow/scan/scan.def"]
 command = "python3 scripts/check_floorplan.py build/e64/power/flow/scan/scan.def --geometry build/e64/power/flow/floorplan/geometry.tcl"
 says = "FLOORPLAN FAIL"
 
-# 48-lag cases at 32 lanes
+# 48-lag cases at 32 lanes, in release 1.4's design file
 [[fault]]
-patch = "tests/faults/e64_cases_48lag.patch"
+patch = "tests/faults/power_cases_48lag.patch"
 fails = "bench"
 
 [power]
