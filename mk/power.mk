@@ -22,7 +22,7 @@ POWER_DEF_SHA256 = cfb586bd0662f51f3a81227ecdc06b7903cacd34522ad9d96bd993b530dcf
 
 .PHONY: power-src power-synth power power-timing power-cts power-final power-views power-update-views power-picture \
   power-power-record power-mutants earlier-releases check-power \
-  power-gate signoff-power power-signoff-run check-e64
+  power-gate power-gate-faults signoff-power power-signoff-run check-e64
 
 # the copy, made as e64-src makes release 1.3's, with one more patch
 power-src:
@@ -46,7 +46,21 @@ power-picture: power-final
 	$(POWER_MAKE) picture-final
 power-gate: power
 	$(POWER_MAKE) gate GATE_NETLIST=$(POWER_FLOW)/route/route.v
-	$(POWER_MAKE) eco-gate-faults GATE_NETLIST=$(POWER_FLOW)/route/route.v
+	$(POWER_MAKE) power-gate-faults GATE_NETLIST=$(POWER_FLOW)/route/route.v
+
+# Release 1.4's damaged netlists, those of release 1.3 with one expectation changed. The cut chain's middle flop
+# takes its scan input from its own data input, which in release 1.3 held the flop's value through an enable
+# multiplexer, so the pattern never arrived. Behind a clock gate that input is the register's new value, which
+# toggles in shift, so chain 1 shows wrong bits instead. Either way chain 1 must fail and chains 0 and 2 pass.
+power-gate-faults:
+	$(call gate_fault,cut_scan_chain,scan_flush,'^CHAIN 1 spi_cs_n=1 .*(seen never|wrong [1-9])' \
+	  '^CHAIN 1 spi_cs_n=0 .*(seen never|wrong [1-9])' '^CHAIN 0 spi_cs_n=1 .* wrong 0 unknown 0' \
+	  '^CHAIN 2 spi_cs_n=0 .* wrong 0 unknown 0')
+	$(call gate_fault,cs_resets_spi_flop,scan_flush,'^CHAIN 0 spi_cs_n=1 .*seen never' '^CHAIN 0 spi_cs_n=0 .* wrong 0 unknown 0')
+	$(call gate_fault,drop_frame_reset,reset_x,'^X at .* \(in reset\):.* wf_frame')
+	$(call gate_fault,stuck_sram_output,bist_netlist,'^BIST FAIL: BIST_FAIL_MAP 0b0100000')
+	$(call gate_fault,bist_men_on_edge,bist_netlist,'^BIST QUIET FAIL: .*u_map_ram1.* 0 cycles after A_BIST_EN went 1' '^BIST QUIET FAIL: .*u_map_ram1.* before A_BIST_EN went 0' '^BIST FAIL: quiet cycles around A_BIST_EN')
+	$(call gate_fault,bridge_sram_output,bist_netlist,'^BIST BACKGROUND solid: PASS' '^BIST BACKGROUND checkerboard: FAIL \(BIST_FAIL_MAP 0b0010000\)' '^BIST FAIL: BIST_FAIL_MAP 0b0010000 with the checkerboard background')
 power-power-record:
 	$(POWER_MAKE) power-record
 	$(POWER_MAKE) power-record-fault
@@ -97,7 +111,7 @@ power-signoff-run: $(S)/final/evaporite.gds $(S)/synth/synth.v
 	$(MAKE) spares-used-fault || failed="$$failed spares-used-fault"; \
 	$(MAKE) e64-check-pad-map-run || failed="$$failed e64-check-pad-map"; \
 	$(MAKE) gate GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed gate"; \
-	$(MAKE) eco-gate-faults GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed gate-faults"; \
+	$(MAKE) power-gate-faults GATE_NETLIST=$(ROUTED_NETLIST) || failed="$$failed gate-faults"; \
 	$(MAKE) bist-bridge-rtl ECO_SRC=$(POWER_SRC) ECO_BUILD=$(POWER_BUILD) || failed="$$failed bist-bridge-rtl"; \
 	$(MAKE) bist-bridge-netlist ECO_SRC=$(POWER_SRC) ECO_BUILD=$(POWER_BUILD) GATE_NETLIST=$(ROUTED_NETLIST) \
 	  || failed="$$failed bist-bridge-netlist"; \
