@@ -286,6 +286,25 @@ sign-off command on ``signoff/evaporite64.toml`` and then the project's own
 checks on its layout and routed netlist, as ``make signoff`` does for
 release 1.2 but without the ECO's own checks.
 
+``make signoff-power`` does the same for release 1.4 on
+``signoff/evaporite64_power.toml``, and adds the power record of its layout
+(``power-record`` and its fault) and ``power-mutants``. It then rebuilds
+releases 1.1 to 1.3 from the tree and holds each to its routed DEF
+(``make earlier-releases``: ``check-base``, ``check-eco`` and
+``check-e64``). ``make check-power`` holds a rebuilt release 1.4 to its own
+routed DEF.
+
+``make e64-power-record`` (``make power-power-record`` for release 1.4)
+reads the power check's files of a sign-off run on the layout, runs the
+timer once more in OpenROAD with every register's data, scan, reset and
+output pins quiet to get its clock-pin power, and writes the power by class,
+by unit (each generated cell charged to the units of the registers and SRAMs
+that it feeds, else to the registers that drive it), the clock trees by cell
+with wire and pin switching apart, each clock gate's enable duty with the
+registers behind it, the registers on ungated clocks with how often their
+data change, the cells that layout added, and the largest nets. Its fault
+takes one register out of the power table and must stop it.
+
 Outside the whole sign-off, ``make equiv`` proves the placed netlist equal
 to the RTL, ``make early`` runs the sign-off command's constraint checks on
 the placed DEF, and ``make check-floorplan`` holds the placed design to the
@@ -314,7 +333,10 @@ checks that the 32-lane cases in ``tests/cases/lanes32`` are the ones the
 model generates (``model/gen_cases.py --lanes 32 --check``), makes the
 derivative's copy (``make e64-src``), runs the outline guard's fault, runs
 ``lock``, ``design`` and ``bench`` on ``signoff/evaporite64.toml``, and runs
-``make e64-mutant17`` and its fault (record e64-mutant17).
+``make e64-mutant17`` and its fault (record e64-mutant17). For release 1.4 it
+makes the patched copy (``make power-src``), runs ``lock``, ``design`` and
+``bench`` on ``signoff/evaporite64_power.toml``, synthesizes the copy and
+runs the memory BIST with both backgrounds on its netlist.
 
 Releases
 --------
@@ -490,3 +512,59 @@ settings in ``e64/flow.mk``, so it never takes the 48-lag outline (design
 review, finding D4). The locked limits of ``evaporite64`` hold its die area
 between 6,780,000 and 6,890,000 um2, around the 6,842,200 um2 of that
 outline.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is ``evaporite64`` with its core power cut from 50.2 to 39.3 mW
+on the sustained-tracking workload (records power-1 to power-4 and
+release-1.4). It is release 1.3's copy with ``e64/power.patch``, which puts
+clock gates in front of registers whose data hold: the upper 13 bits of each
+lane accumulator, the broadcast copies and stage 1 of the correlator, the
+SRAM read registers, the transform's four blocks, and the enabled registers
+of the register file, frame port, memory BIST, drain, delay line, FIFO and
+SPI core side. Every gate's test enable is ``scan_en``. Its layout in
+``build/e64/power`` keeps release 1.3's outline and flow settings
+(``e64/power.mk``), so the die, pad ring, pad map, empty corner and SRAM
+places are the same, and its configuration
+``signoff/evaporite64_power.toml`` (name ``evaporite64-power``) includes the
+locked ``evaporite64`` limits with release 1.3's checks, faults, bench and
+workload, and adds the goals on the core and pad power.
+
+A clean clone of commit ``815d9b4``, with ``build/`` empty, ran ``make
+signoff-power FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` (run signoff-14). It
+rebuilt the copy, the layout of power-4 (routed DEF SHA-256
+``cfb586bd…76``), its GDS and its views, and the sign-off command on
+``signoff/evaporite64_power.toml`` gave::
+
+   SIGNOFF PASS evaporite64-power: 31 passed; not applicable: frozen, levels, record
+
+Every own check passed but the damaged netlists, where the cut scan chain
+failed the flush with another report line than release 1.3's fault
+expected. With that expectation changed (``make power-gate-faults``,
+commit ``7652766``), ``make power-gate``, ``make earlier-releases`` and
+``make check-power`` passed on the same build, and ``signoff run
+signoff/evaporite64_power.toml --release`` on it gave SIGNOFF PASS (32 passed). The first
+whole run, signoff-13, had failed only the fault of finding D2, whose patch
+still named release 1.3's design file (record release-1.4). ``make check-power``
+holds a rebuilt release 1.4 to its routed DEF, beside ``check-base``,
+``check-eco`` and ``check-e64`` for releases 1.1 to 1.3.
+
+============================ ====================== =========================== ================
+Target                       Required               Measured                    Run
+============================ ====================== =========================== ================
+core power, workload         at most 45.2 mW        39.264 mW (1.3: 50.214)     signoff-14
+pad power, workload          at most 6.919 mW       6.850 mW (1.3: 6.851)       signoff-14
+whole power, workload        -                      46.114 mW (1.3: 57.065)     signoff-14
+setup, register paths        no violation           at least +0.643 ns          signoff-14
+setup WNS, sign-off          no violation           +0.438 ns (``spi_miso``)    signoff-14
+hold WNS, sign-off           no violation           +0.095 ns (fast corner)     signoff-14
+setup WNS, routed (flow)     no violation           +0.369 ns                   power-4
+hold WNS, routed (flow)      no violation           +0.069 ns (fast corner)     power-4
+cell area, routed            1.123 to 1.194 mm2     1,163,716 um2 (52.1%)       signoff-14
+cells, synthesis             62,000 locked          45,896 (at most 93,000)     signoff-14
+static drop, 1.25 x power    2% a rail              0.408% VDD, 0.411% VSS      signoff-14
+supply pad current, most     -                      10.11 mA (VDD south)        signoff-14
+mutants                      85% and 70%            27 of 30, 19 of 20          signoff-14
+hand-off views               equal to the build     10 of 10 equal              signoff-14
+============================ ====================== =========================== ================

@@ -536,7 +536,7 @@ reviewed by one reviewer who had the requirements and the whole plan with
 the release 1.4 part, working cases against the built release 1.3. P1 to P6
 are the findings. The power record power-1 measured release 1.3 before any
 change, the attempts power-2 to power-4 each built a routed layout, and
-signoff-13 is release 1.4's whole run (runs table).
+signoff-14 is release 1.4's whole run (runs table).
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +559,7 @@ signoff-13 is release 1.4's whole run (runs table).
        each change's area, and a change that would leave the band is not
        built in release 1.4.
      - Routed cell area of each attempt (power-2 to power-4). The floorplan
-       check in signoff-13: AREA_P1
+       check in signoff-14: 1,163,716 um2 of cells, 52.1%
    * - P2
      - The plan offered weaker output pads. The only weaker pad's tables end
        at 10 pF, below the board load with the bond pad, so the electrical
@@ -570,7 +570,8 @@ signoff-13 is release 1.4's whole run (runs table).
        (``power_mw`` less ``pad_power_mw``) of at most 45.2 mW, with the pad
        power at most 1% above release 1.3's.
      - Goals ``core_power_mw`` and ``pad_power_mw`` of release 1.4's
-       configuration in signoff-13: GOALS_P2
+       configuration in signoff-14: 39.264 mW
+       (at most 45.2) and 6.850 mW (at most 6.919)
    * - P3
      - The per-instance power table cannot be summed by unit, because
        generated cells and nets carry no unit in their names and a flop's

@@ -331,6 +331,29 @@ static IR drop, VSS            0.40% (4.84 mV) at 1 x the workload's power signo
 static IR drop, 1.25 x power   0.607% VDD, 0.505% VSS                                  signoff-12
 ============================== =========================================== ==============
 
+Release 1.4 of ``evaporite64`` puts clock gates in front of the registers
+whose data hold, and has the same pads, SRAMs, die and grid. The workload's
+power by class, each release from its own whole run at the typical corner:
+
+========================== ============== ============== ==========
+Class (mW)                 release 1.3    release 1.4    Change
+                           (signoff-12)   (signoff-14)
+========================== ============== ============== ==========
+whole chip                 57.065         46.114         -19.2%
+core (whole less pads)     50.214         39.264         -21.8%
+internal                   37.319         28.659         -23.2%
+switching                  19.642         17.352         -11.7%
+leakage                    0.103          0.104          +0.7%
+clock trees                8.908          6.377          -28.4%
+sequential                 29.147         21.477         -26.3%
+combinational              10.356         9.766          -5.7%
+SRAMs                      1.802          1.643          -8.8%
+pads                       6.851          6.850          0.0%
+========================== ============== ============== ==========
+
+Release 1.4's static drop is 0.328% (3.94 mV) on the worse rail at 1 x the
+workload's power, and 0.408% VDD and 0.411% VSS at 1.25 x (signoff-14).
+
 Reserved north-east corner
 --------------------------
 
@@ -532,28 +555,29 @@ Each core supply pad's current below is taken from the static analysis at
 1.25 times the workload's power (typical corner), with all twelve core
 supply pads bonded. The current of a pad is what flows from its bond pad
 into the core grid. Both chips have the same pads, and the south VDD pad
-carries the most on both. Bond wires and pads should be sized for the
+carries the most on every release. Bond wires and pads should be sized for the
 largest figure of the product, with the margin the package group uses for
 dynamic current, which this analysis does not give.
 
-=================== ==== =============================== ===============================
-Pad                 Rail ``evaporite`` (signoff-10)      ``evaporite64`` (signoff-12)
-=================== ==== =============================== ===============================
-``vdd_east_0``      VDD  8.69 mA                         9.92 mA
-``vdd_north_0``     VDD  7.96 mA                         8.82 mA
-``vdd_north_1``     VDD  8.82 mA                         10.48 mA
-``vdd_south_0``     VDD  10.85 mA                        13.02 mA
-``vdd_west_0``      VDD  5.07 mA                         6.06 mA
-``vdd_west_1``      VDD  2.33 mA                         4.00 mA
-``vss_east_0``      VSS  3.51 mA                         4.14 mA
-``vss_north_0``     VSS  9.34 mA                         11.29 mA
-``vss_north_1``     VSS  3.25 mA                         3.78 mA
-``vss_south_0``     VSS  9.21 mA                         11.32 mA
-``vss_south_1``     VSS  9.41 mA                         11.76 mA
-``vss_west_0``      VSS  9.01 mA                         10.02 mA
-total               VDD  43.72 mA                        52.31 mA
-total               VSS  43.73 mA                        52.30 mA
-=================== ==== =============================== ===============================
+=================== ==== ==================== ==================== ====================
+Pad                 Rail ``evaporite`` 1.2    ``evaporite64`` 1.3  ``evaporite64`` 1.4
+                         (signoff-10)         (signoff-12)         (signoff-14)
+=================== ==== ==================== ==================== ====================
+``vdd_east_0``      VDD  8.69 mA              9.92 mA              7.53 mA
+``vdd_north_0``     VDD  7.96 mA              8.82 mA              7.06 mA
+``vdd_north_1``     VDD  8.82 mA              10.48 mA             8.23 mA
+``vdd_south_0``     VDD  10.85 mA             13.02 mA             10.11 mA
+``vdd_west_0``      VDD  5.07 mA              6.06 mA              4.76 mA
+``vdd_west_1``      VDD  2.33 mA              4.00 mA              3.21 mA
+``vss_east_0``      VSS  3.51 mA              4.14 mA              3.24 mA
+``vss_north_0``     VSS  9.34 mA              11.29 mA             8.92 mA
+``vss_north_1``     VSS  3.25 mA              3.78 mA              2.96 mA
+``vss_south_0``     VSS  9.21 mA              11.32 mA             8.80 mA
+``vss_south_1``     VSS  9.41 mA              11.76 mA             8.96 mA
+``vss_west_0``      VSS  9.01 mA              10.02 mA             8.02 mA
+total               VDD  43.72 mA             52.31 mA             40.90 mA
+total               VSS  43.73 mA             52.30 mA             40.90 mA
+=================== ==== ==================== ==================== ====================
 
 Test access
 -----------
@@ -835,15 +859,20 @@ Hand-off views
 into ``build/views`` (``VIEWS_DIR``) without running the flow, and lists
 every file with its size in ``MANIFEST.txt``; ``make eco-views`` does the
 same for release 1.2's layout in ``build/eco/flow``, into
-``build/eco/views``, and ``make e64-views`` for the layout of
+``build/eco/views``, ``make e64-views`` for the layout of
 ``evaporite64`` (release 1.3) in ``build/e64/flow``, into
-``build/e64/views``. The small views that the package and chip groups take
-are also committed, release 1.1's under ``views/``, release 1.2's under
-``eco/views/`` and release 1.3's under ``e64/views/``, and every whole
+``build/e64/views``, and ``make power-views`` for release 1.4 in
+``build/e64/power/flow``, into ``build/e64/power/views``. The small views
+that the package and chip groups take are also committed, release 1.1's
+under ``views/``, release 1.2's under ``eco/views/``, release 1.3's under
+``e64/views/`` and release 1.4's under ``e64/power/views/``, and every whole
 sign-off run holds them to the ones just built from the routed layout (the
 check ``rebuilt``), so the committed files are those of the signed-off
-layout. ``make update-views``, ``make eco-update-views`` and ``make
-e64-update-views`` copy them there after a change of the layout. The GDS, the netlists and the parasitics are built views only.
+layout. ``make update-views``, ``make eco-update-views``, ``make
+e64-update-views`` and ``make power-update-views`` copy them there after a
+change of the layout. Release 1.4's abstract has the same size and pins as
+release 1.3's, and its pad map is the same file; its obstructions, timing
+models, spare places and scan order are its own. The GDS, the netlists and the parasitics are built views only.
 
 ==================================== ========= ===========================================================
 File                                 Committed Content
@@ -902,11 +931,11 @@ group with a free cell of every kind.
 Open items
 ----------
 
-- Release 1.3 (``evaporite64``) is signed off by its whole run, signoff-9,
-  and its release run, release-1.3. Release 1.2 is signed off by its whole
-  run, signoff-7, and its release run, with nothing pending, and release 1.1
-  by signoff-5. The items below are limits of what was checked, not
-  failures.
+- Release 1.4 (``evaporite64``) is signed off by its whole run,
+  signoff-14, and its release run (record release-1.4). Release 1.3 is
+  signed off by signoff-9 and its release run, release 1.2 by signoff-7 and
+  its release run, with nothing pending, and release 1.1 by signoff-5. The
+  items below are limits of what was checked, not failures.
 - There are no ATPG patterns or stuck-at coverage figure for the scan
   chains, because no ATPG tool is installed on the machine that built the
   chip. The chains are flushed on the routed netlist, which shows that they
@@ -916,6 +945,21 @@ Open items
 - The checkerboard background of releases 1.2 and 1.3 inverts the odd bits
   of each word only, so coupling between words and between bits two apart
   is not targeted.
+- On release 1.4 the mutation check draws from the patched sources and
+  kills 27 of 30 and 19 of 20. Mutants 21, 26 and 98 survive beside 17,
+  each equal to the design at every port (design review, section Mutation
+  check). The bench is locked for this release, so no test was added;
+  ``make power-mutants`` compares their output traces with the design's in
+  19 runs.
+- Release 1.4's power figures come from the bench's workload without cell
+  delays, so glitch power is left out, and only the typical corner is
+  measured. The changes were judged on routed layouts with the sign-off
+  command's power check, not at the clock tree stage with the router's own
+  power report.
+- Release 1.4 keeps release 1.3's clock-tree settings. Smaller tree buffers
+  (about 1 mW in the power record), setup buffers left where slack is large
+  (under 0.5 mW) and a second gate for the tracker's correlator sums (about
+  0.4 mW) were not built.
 - Mutant 17 of the mutation check survives on both chips (29 of 30 killed,
   control 20 of 20). It is equal to the design at every port (design
   review, section Mutation check, and record closure-mutant17). At 32 lanes

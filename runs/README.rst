@@ -59,6 +59,9 @@ power-3     routed (flow)  54f78e4*  +0.294   0.000   +0.278  -          0      
 power-4     routed (flow)  54f78e4   +0.369   0.000   +0.199  -          0       1,163,717    power-4
 power-fn    function       54f78e4   -        -       -       -          -       -            release-1.4
 power-dev   sign-off part  54f78e4   +0.438   0.000   +0.095  -          -       1,163,716    release-1.4
+signoff-13  sign-off       aed9ef9   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
+signoff-14  sign-off       815d9b4   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
+release     release bars   815d9b4   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
 =========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
@@ -112,7 +115,12 @@ that their records name, and power-4 with the whole patch, on the working
 tree just before the named commit, which holds the same patch. power-fn ran the
 ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` checks on the
 patched copy, and power-dev every check but those, the layout decks and
-``rebuilt`` on power-4's routed DEF in the working build.
+``rebuilt`` on power-4's routed DEF in the working build. signoff-13 is
+release 1.4's first whole run from a clean clone, which failed only the
+fault of finding D2, whose patch still named release 1.3's design file.
+signoff-14 and the last ``release`` row are release 1.4's whole run from a
+clean clone of the commit with the fault mended, and its release run on the
+same build.
 Records of the closure of each class that signoff-1 failed are
 closure-outline, closure-slits, closure-feeds, closure-fill, closure-floorplan
 and closure-tests.

@@ -29,7 +29,7 @@ Results
 
 The core power fell by a further 2.024 mW to 39.264 mW, 21.8% below release
 1.3 and 5.94 mW under the bar. This layout is release 1.4's, rebuilt by its
-whole run signoff-13.
+whole run signoff-14.
 
 ========================== ========= ========= =========
 Class (mW)                 power-3   power-4   Change
@@ -90,4 +90,4 @@ and the power check::
 
 The flow's hold slack at the fast corner is the lowest of the three
 attempts (+0.069 ns against +0.081 ns for release 1.3's flow), and the
-sign-off command's own figure for it is in signoff-13.
+sign-off command's own figure for it is in signoff-14.

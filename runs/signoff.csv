@@ -31,3 +31,20 @@ evaporite64,setup_slack_ns,0.352934
 evaporite64,synth_cells,46606
 evaporite64,timed_endpoints,101296
 evaporite64,wire_length_um,2.98623e+06
+evaporite64-power,bench_cycles_per_sample_pair,2
+evaporite64-power,bench_map_lags,64
+evaporite64-power,bench_subsums_per_map,16
+evaporite64-power,cell_area_um2,1.16372e+06
+evaporite64-power,core_area_um2,3.57165e+06
+evaporite64-power,core_power_mw,39.2642
+evaporite64-power,die_area_um2,6.8422e+06
+evaporite64-power,excepted_endpoints,22696
+evaporite64-power,exceptions,23
+evaporite64-power,hold_slack_ns,0.094859
+evaporite64-power,max_delays_ns,170
+evaporite64-power,period_ns,8.333
+evaporite64-power,power_mw,46.1145
+evaporite64-power,setup_slack_ns,0.437712
+evaporite64-power,synth_cells,45896
+evaporite64-power,timed_endpoints,102026
+evaporite64-power,wire_length_um,2.96604e+06
