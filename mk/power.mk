@@ -65,6 +65,20 @@ power-power-record:
 	$(POWER_MAKE) power-record
 	$(POWER_MAKE) power-record-fault
 
+# Proofs that release 1.4's clock gates keep release 1.3's function: every module that e64/power.patch changes,
+# against release 1.3's, from reset, in function mode, with the jobs of tests/formal/power/proofs.toml, each also
+# on its bad input, which must give a counterexample. Fails on any failed, undecided or timed-out job.
+include tools/proof.mk
+POWER_PROOF_DIR = $(POWER_BUILD)/proof
+POWER_PROOF_PARALLEL ?= 4
+POWER_PROOF_ONLY ?=
+POWER_PROOF_SKIP ?=
+.PHONY: power-proof
+power-proof: e64-src power-src
+	$(PYTHON) scripts/power_proof.py --jobs tests/formal/power/proofs.toml --earlier $(E64_SRC) --later $(POWER_SRC) \
+	  --out $(POWER_PROOF_DIR) --seq-equiv "$(SEQ_EQUIV)" --jobs-parallel $(POWER_PROOF_PARALLEL) \
+	  $(if $(POWER_PROOF_ONLY),--only $(POWER_PROOF_ONLY)) $(if $(POWER_PROOF_SKIP),--skip $(POWER_PROOF_SKIP))
+
 # Mutants 21, 26 and 98 of release 1.4's mutation check, which survive the locked bench: each on a copy of the
 # patched sources, with output traces compared with the design's in the twelve bench runs and in seven runs with
 # memory BIST started under test_mode, and a control (mutant 21 in every group) that must differ.
@@ -105,6 +119,7 @@ power-signoff-run: $(S)/final/evaporite.gds $(S)/synth/synth.v
 	$(MAKE) power-record || failed="$$failed power-record"; \
 	$(MAKE) power-record-fault || failed="$$failed power-record-fault"; \
 	tests/mutants/run.sh > $(POWER_BUILD)/mutants.log 2>&1 || failed="$$failed power-mutants"; tail -30 $(POWER_BUILD)/mutants.log; \
+	$(MAKE) power-proof || failed="$$failed power-proof"; \
 	$(MAKE) check-bond-pad || failed="$$failed check-bond-pad"; \
 	$(MAKE) check-final || failed="$$failed check-final"; \
 	$(MAKE) check-final-fault || failed="$$failed check-final-fault"; \

@@ -9,3 +9,13 @@ module sg13g2_slgcp_1 (
   always_latch if (!CLK) enable = GATE | SCE;
   assign GCLK = CLK & enable;
 endmodule
+
+// clock multiplexer cell: X = S ? A1 : A0
+module sg13g2_mux2_2 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+  assign X = S ? A1 : A0;
+endmodule

@@ -1,0 +1,2 @@
+// The invariants of the next file are proved here.
+`define CHECK assert
