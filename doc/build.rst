@@ -197,6 +197,10 @@ Targets of the two products
      - none
      - ``make e64-power-record``
      - ``make power-power-record``
+   * - proofs against the earlier release
+     - none
+     - none
+     - ``make power-proof`` (in CI and ``make signoff-power``)
    * - whole sign-off
      - ``make signoff-base`` (1.1), ``make signoff`` (1.2)
      - ``make signoff-e64``
@@ -288,7 +292,7 @@ release 1.2 but without the ECO's own checks.
 
 ``make signoff-power`` does the same for release 1.4 on
 ``signoff/evaporite64_power.toml``, and adds the power record of its layout
-(``power-record`` and its fault) and ``power-mutants``. It then rebuilds
+(``power-record`` and its fault), ``power-mutants`` and ``power-proof``. It then rebuilds
 releases 1.1 to 1.3 from the tree and holds each to its routed DEF
 (``make earlier-releases``: ``check-base``, ``check-eco`` and
 ``check-e64``). ``make check-power`` holds a rebuilt release 1.4 to its own
@@ -568,3 +572,24 @@ supply pad current, most     -                      10.11 mA (VDD south)        
 mutants                      85% and 70%            27 of 30, 19 of 20          signoff-14
 hand-off views               equal to the build     10 of 10 equal              signoff-14
 ============================ ====================== =========================== ================
+
+Release 1.4's gates against release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make power-proof`` makes both releases' source copies (``e64-src``,
+``power-src``) and runs the jobs of ``tests/formal/power/proofs.toml`` with
+``scripts/power_proof.py``, four at a time (``POWER_PROOF_PARALLEL``): each
+module that ``e64/power.patch`` changes against release 1.3's, from reset, in
+function mode, at ``LANES`` = 32, in the team's equivalence tool where it
+serves (``tools/``) and otherwise in SymbiYosys on a miter that
+``scripts/proof_miter.py`` writes. Each job with a bad input runs again on a
+copy of release 1.4 with that patch (``tests/formal/power/faults``), which
+must give a counterexample trace. The target fails on any job that does not
+give the result it expects, on a time-out, an error or a missing trace, and
+writes ``build/e64/power/proof/results.txt``. ``POWER_PROOF_ONLY`` and
+``POWER_PROOF_SKIP`` name jobs to run or leave out; a skipped job is named in
+the last line. ``scripts/trace_table.py`` prints a job's trace as a table.
+
+In run power-proof (commit ``8f17b14``) all 31 jobs passed in 285 s, each
+proof unbounded (record power-proof); the longest is the correlator array's,
+280 s. It runs in ``make signoff-power`` and as the last step of CI.

@@ -534,7 +534,8 @@ Release 1.4 is ``evaporite64`` with its core power cut by at least 10% on the
 sustained-tracking workload and the chip otherwise unchanged. Its plan was
 reviewed by one reviewer who had the requirements and the whole plan with
 the release 1.4 part, working cases against the built release 1.3. P1 to P6
-are the findings. The power record power-1 measured release 1.3 before any
+are the findings. P7 is the case that the gates were shown on chosen stimulus
+only, answered by the proofs of record power-proof. The power record power-1 measured release 1.3 before any
 change, the attempts power-2 to power-4 each built a routed layout, and
 signoff-14 is release 1.4's whole run (runs table).
 
@@ -610,6 +611,22 @@ signoff-14 is release 1.4's whole run (runs table).
        changed. A register-level change, with no data-flow review needed.
      - power-1 gate duty table (chain gates 0.459), the locked bench on the
        patched copy (power-function), power-2
+   * - P7
+     - Several gates rest on a claim about when the data behind them can
+       change (the group copies on the chain clock, the accumulators' upper
+       bits on the carry against the product's sign, the drain's write
+       registers held open by ``refresh``, the transform's step gate). The
+       locked bench and the port traces show them on chosen stimulus only,
+       and a gate that closes one cycle early in a state that the bench never
+       reaches would ship.
+     - serious
+     - Each changed module is proved against release 1.3's module from
+       reset in function mode, with the environment it needs proved by
+       another job, and each proof is seen to fail on a bad input (``make
+       power-proof``, in ``make signoff-power`` and CI). No counterexample
+       from reset was found, so ``e64/power.patch`` is unchanged.
+     - power-proof: 31 jobs, PROOF PASS; all unbounded (PDR, k-induction or
+       the equivalence tool's proof)
 
 Mutation check
 --------------
@@ -672,39 +689,54 @@ passes.
    * - 21 (1.4)
      - In the soft-reset branch of group 0, ``group_dump_odd`` is loaded
        with 1 instead of 0.
-     - Equal to the design at every port. Two cycles after the soft reset
-       ends, ``group_load[0]`` pulses once more and reloads the shadow words
-       of lanes 0 to 7. A shadow word leaves only by shifting during a drain,
-       only the last group's load starts a drain, and every real drain
-       start falls in the same cycle as group 0's load, which wins over the
-       shift and overwrites the extra words first. The same change in every
-       group starts an extra drain and fails the workload, and it is the
-       comparison's control.
-     - power-fn, ``make power-mutants``
+     - Killed in function mode by the correlator array's proof against
+       release 1.3 (job mutant21 of ``make power-proof``): two cycles after
+       the soft reset ends it gives lanes 0 to 7 one more shadow load
+       (``shadow_clk``'s enable at lane 0, step 5 of the trace), which neither
+       release gives, so it shows in function mode at the array's
+       pins to its lanes and not only through scan capture. At the chip's
+       ports its traces are identical to the design's: a shadow word leaves
+       only by shifting during a drain, and every real drain start falls in
+       the cycle of group 0's own load, which overwrites the extra words
+       first (``make power-mutants``); no proof covers the array's own
+       outputs for it, since the lanes are stand-ins there.
+     - power-proof, ``make power-mutants``
    * - 26 (1.4)
      - The transform's step gate always open (``srst | accept`` stuck at 1
        in its enable).
-     - Equal to the design at every port. ``step`` then counts between
-       passes instead of holding, but an accepted map or a soft reset sets it
-       to zero before any read, the address reaches the SRAM only with its
-       enable, and the DFT takes the delayed positions only in valid words.
-     - power-fn, ``make power-mutants``
+     - Killed by dop_ctrl's proof against release 1.3 (job mutant26 of
+       ``make power-proof``): ``step`` counts between passes, so dop_ctrl's
+       output ``sub_rd_addr`` moves while ``sub_rd_en`` is low (step 2),
+       where both releases hold it. The sub-sum SRAM takes the address only
+       with its enable and the DFT takes the delayed positions only in valid
+       words, and the chip's port traces equal the design's (``make
+       power-mutants``); no proof covers the chip's ports for it.
+     - power-proof, ``make power-mutants``
    * - 98 (1.4, control)
      - The delay line's one-word cache never marked valid.
-     - Equal to the design at every port with ``test_mode`` low. Every access
-       then reads the SRAM, whose read register holds the word that the
-       cache would have given, and a write to that word clears the cache, so
-       a fresh read returns the same word in the same cycle. With
-       ``test_mode`` high and BIST run beside traffic, the mutant reads the
-       delay SRAM next to a change of ``bist_en``, which the macro forbids
-       and its model does not show (finding H5).
-     - power-fn, ``make power-mutants``
+     - Killed by the delay line's proof against release 1.3 (job mutant98
+       of ``make power-proof``): on a cache hit the mutant enables the delay
+       SRAM for a read (``A_MEN``, step 20) where both releases take the
+       cached word. At the delay line's own ports the port traces equal the
+       design's with ``test_mode`` low: the SRAM's read register holds the
+       word that the cache would have given, and a write to that word
+       clears the cache (``make power-mutants``); a proof there would need
+       the SRAM's contents, which the proof leaves free. With ``test_mode``
+       high and BIST run beside traffic, the mutant reads the delay SRAM
+       next to a change of ``bist_en``, which the macro forbids and its model
+       does not show (finding H5).
+     - power-proof, ``make power-mutants``
 
 On release 1.4 the check draws its mutants from the patched sources and
 catches 27 of 30 and 19 of 20 (power-fn). The bench is locked for this
-release, so no test could be added. Besides mutant 17, the survivors 21, 26
-and 98 are each equal to the design at every port. ``make power-mutants``
-runs each on a copy of the patched sources with the twelve bench runs and
-seven runs with BIST started under ``test_mode``, and compares their output
-traces with the design's: all are identical, while a control with mutant 21
-in every group differs.
+release, so no test could be added to it. The proofs of release 1.4 against
+release 1.3 (``make power-proof``, record power-proof) kill the survivors 21,
+26 and 98, each in the proof of its module, outside the bench: each gives a
+difference from release 1.3 inside its module (at the array's pins to its
+lanes, at dop_ctrl's SRAM address, at the delay SRAM's enable), while at the
+chip's ports their traces are identical to the design's. ``make
+power-mutants`` runs each on a copy of the patched sources with the twelve
+bench runs and seven runs with BIST started under ``test_mode``, and compares
+their output traces with the design's: all are identical, while a control
+with mutant 21 in every group differs. The sign-off command's own mutation
+check still counts them as survivors, since it runs the bench alone.

@@ -945,12 +945,27 @@ Open items
 - The checkerboard background of releases 1.2 and 1.3 inverts the odd bits
   of each word only, so coupling between words and between bits two apart
   is not targeted.
+- Release 1.4's clock gates are proved to keep release 1.3's function:
+  every module that its patch changes, against release 1.3's module, from
+  reset, in function mode, at ``LANES`` = 32, with unbounded proofs (PDR,
+  k-induction or the equivalence tool's proof) and each proof seen to fail
+  on a bad input (``make power-proof``, record power-proof, in ``make
+  signoff-power`` and CI). Six modules (cor_lane, cor_drain, dop_dft,
+  dop_power, dop_avg, dop_top) differ on their own and are proved with the
+  environment they need, each environment proved by another job. Not proved:
+  the step from the DFT's magnitude, which the releases set apart while it
+  is not valid, into the power stage, which rests on reading the power
+  stage's RTL; SRAM contents, which the proofs leave free; the proofs are of
+  RTL, and the netlist is held to its RTL by the equivalence check of the
+  flow and sign-off.
 - On release 1.4 the mutation check draws from the patched sources and
-  kills 27 of 30 and 19 of 20. Mutants 21, 26 and 98 survive beside 17,
-  each equal to the design at every port (design review, section Mutation
-  check). The bench is locked for this release, so no test was added;
-  ``make power-mutants`` compares their output traces with the design's in
-  19 runs.
+  kills 27 of 30 and 19 of 20. Mutants 21, 26 and 98 survive the locked
+  bench beside 17, each equal to the design in the chip's port traces
+  (``make power-mutants``, 19 runs). The module proofs kill each inside its
+  module (design review, section Mutation check): 21 at the array's pins to
+  its lanes in function mode, 26 at dop_ctrl's SRAM address, 98 at the delay
+  SRAM's enable. No proof covers the array's or the delay line's own ports
+  for 21 and 98, or the chip's ports for 26.
 - Release 1.4's power figures come from the bench's workload without cell
   delays, so glitch power is left out, and only the typical corner is
   measured. The changes were judged on routed layouts with the sign-off

@@ -62,6 +62,7 @@ power-dev   sign-off part  54f78e4   +0.438   0.000   +0.095  -          -      
 signoff-13  sign-off       aed9ef9   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
 signoff-14  sign-off       815d9b4   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
 release     release bars   815d9b4   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
+power-proof proofs         8f17b14   -        -       -       -          -       -            power-proof
 =========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
@@ -121,6 +122,9 @@ fault of finding D2, whose patch still named release 1.3's design file.
 signoff-14 and the last ``release`` row are release 1.4's whole run from a
 clean clone of the commit with the fault mended, and its release run on the
 same build.
+power-proof is ``make power-proof``, the proofs that release 1.4's clock
+gates keep release 1.3's function, made on the two source copies of the
+working tree at the named commit.
 Records of the closure of each class that signoff-1 failed are
 closure-outline, closure-slits, closure-feeds, closure-fill, closure-floorplan
 and closure-tests.

@@ -31,10 +31,10 @@ analysed power differs from the raised total by more than 1%, or when the
 six pad currents of a rail do not add up to the rail's current within 2%.
 
 The analysis runs in OpenROAD. On release 1.3's layout at 1 x, the router's
-own solver (laypnr) built 125,458 resistors for VDD and read 0.41%, where
+own solver built 125,458 resistors for VDD and read 0.41%, where
 OpenROAD's built 964,020 and read 0.49%, which is the sign-off command's own
-figure for that layout (0.485% in signoff-9). We kept the solver that agrees
-with sign-off.
+figure for that layout (0.485% in signoff-9). The solver that agrees with
+sign-off was kept (tools/ names the router).
 
 Power that the analysis used, per rail (typical corner):
 
