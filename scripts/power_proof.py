@@ -8,7 +8,10 @@ DIR are the two releases' source copies (rtl/ below each). A job is one of
 - seq-equiv: the command given by --seq-equiv (the team's equivalence tool, see tools/), which prints
   'SEQ EQUIV TOP: EQUIVALENT|NOT EQUIVALENT|NO ANSWER ...' and exits 0, 1 or 2;
 - miter: scripts/proof_miter.py and SymbiYosys on the miter it writes;
-- property: a harness of assertions read after the later release's sources, proved by SymbiYosys.
+- property: a harness of assertions read after the later release's sources, proved by SymbiYosys;
+- reach: scripts/input_reach.py on the later release's module as the miter reads it with its gates as
+  enables: an input reaches only registers behind gates on a given enable (its bad input, with
+  'fault_earlier', is the same check on the earlier release's module, which must fail).
 A job's 'later' may name a mutant patch, applied to a copy of the later release before the job runs.
 Every job states what it expects: 'equal' (proved, with an unbounded engine) or 'differs' (a
 counterexample trace). Each job with a 'fault' patch runs again on a copy of the later release with
@@ -115,7 +118,7 @@ def miter_args(job, earlier, later, out, fault=False):
     return a
 
 
-def check(job, earlier, later, out, seq_equiv, defines=(), fault=False):
+def check(job, earlier, later, out, seq_equiv, defines=(), fault=False, side="b"):
     """Run one check; return (result, detail, seconds)."""
     os.makedirs(out, exist_ok=True)
     timeout = job.get("timeout", 1800)
@@ -142,6 +145,21 @@ def check(job, earlier, later, out, seq_equiv, defines=(), fault=False):
         rc, secs = run(["sby", "-f", "-d", "proof", "proof.sby"], out, os.path.join(out, "sby.log"), timeout)
         result, detail = sby_outcome(os.path.join(out, "proof"), rc)
         return result, detail, secs0 + secs
+    if kind == "reach":
+        args = miter_args(dict(job, gates_as_enables=True), earlier, later, out)
+        rc, secs0 = run(args, ROOT, os.path.join(out, "miter.log"), 600)
+        if rc != 0:
+            return "undecided", "the design could not be read: " + open(os.path.join(out, "miter.log")).read()[-500:], secs0
+        rc, secs = run([sys.executable, os.path.join(ROOT, "scripts/input_reach.py"),
+                        os.path.join(out, f"{side}_enables.json"), job["top"], job["input"], job["enable"]],
+                       ROOT, os.path.join(out, "reach.log"), 600)
+        line = open(os.path.join(out, "reach.log")).read().strip().splitlines()
+        line = line[-1] if line else ""
+        if rc == 0 and line.startswith("INPUT REACH PASS"):
+            return "equal", line, secs0 + secs
+        if rc == 1 and line.startswith("INPUT REACH FAIL"):
+            return "differs", line, secs0 + secs
+        return "undecided", line or f"exit {rc}", secs0 + secs
     if kind == "property":
         rtl = os.path.join(later, "rtl")
         files = [os.path.join(rtl, f) for f in job["sources"]]
@@ -177,9 +195,12 @@ def do_job(job, args):
     except Exception as e:  # a patch that does not apply, a tool that did not start
         result, detail, secs = "undecided", f"{type(e).__name__}: {e}", 0.0
     row = {"name": name, "result": result, "detail": detail, "secs": secs, "expect": job["expect"]}
-    if job.get("fault") or job.get("fault_define"):
+    if job.get("fault") or job.get("fault_define") or job.get("fault_earlier"):
         try:
-            if job.get("fault"):
+            if job.get("fault_earlier"):
+                fresult, fdetail, fsecs = check(job, earlier, later, os.path.join(out, "fault"), args.seq_equiv,
+                                                side="a")
+            elif job.get("fault"):
                 bad = patched_copy(later, job["fault"], os.path.join(out, "fault_src"))
                 fresult, fdetail, fsecs = check(job, earlier, bad, os.path.join(out, "fault"), args.seq_equiv,
                                                 fault=True)
@@ -188,7 +209,8 @@ def do_job(job, args):
                                                 [job["fault_define"]])
         except Exception as e:
             fresult, fdetail, fsecs = "undecided", f"{type(e).__name__}: {e}", 0.0
-        row.update(fault=job.get("fault") or "define " + job["fault_define"], fault_result=fresult,
+        row.update(fault=job.get("fault") or ("define " + job["fault_define"] if job.get("fault_define") else
+                   "the earlier release's module"), fault_result=fresult,
                    fault_detail=fdetail, fault_secs=fsecs)
     return row
 
@@ -229,7 +251,9 @@ def main():
     for job in jobs:
         r = rows[job["name"]]
         engine = job.get("engine", "abc pdr")
-        if job.get("mode") == "bmc":
+        if job["kind"] == "reach":
+            bounded = "structural, every path from the input"
+        elif job.get("mode") == "bmc":
             bounded = f"bounded: no difference within {job.get('depth', 20)} cycles ({engine}), not a proof"
         elif job["kind"] == "seq-equiv":
             bounded = "unbounded, the equivalence tool"
@@ -240,7 +264,8 @@ def main():
         else:
             bounded = f"engine {engine}"
         ok = r["result"] == r["expect"]
-        verdict = {"equal": (f"{bounded}" if job.get("mode") == "bmc" else f"proved equal ({bounded})"),
+        verdict = {"equal": (f"{bounded}" if job.get("mode") == "bmc" else
+                             f"holds ({bounded})" if job["kind"] == "reach" else f"proved equal ({bounded})"),
                    "differs": "differs (counterexample)",
                    "undecided": "UNDECIDED"}[r["result"]]
         lines.append(f"{'PASS' if ok else 'FAIL'} {job['name']}: {verdict}, expected "
