@@ -590,6 +590,7 @@ writes ``build/e64/power/proof/results.txt``. ``POWER_PROOF_ONLY`` and
 ``POWER_PROOF_SKIP`` name jobs to run or leave out; a skipped job is named in
 the last line. ``scripts/trace_table.py`` prints a job's trace as a table.
 
-In run power-proof (commit ``8f17b14``) all 31 jobs passed in 285 s, each
+In run power-proof (commit ``639f7d2``) all 32 jobs passed in 259 s, each
 proof unbounded (record power-proof); the longest is the correlator array's,
-280 s. It runs in ``make signoff-power`` and as the last step of CI.
+253 s. It runs in ``make signoff-power`` and as the last step of CI
+(336 s there, in a CI run of 1,312 s on commit ``8f17b14``).

@@ -625,8 +625,8 @@ signoff-14 is release 1.4's whole run (runs table).
        another job, and each proof is seen to fail on a bad input (``make
        power-proof``, in ``make signoff-power`` and CI). No counterexample
        from reset was found, so ``e64/power.patch`` is unchanged.
-     - power-proof: 31 jobs, PROOF PASS; all unbounded (PDR, k-induction or
-       the equivalence tool's proof)
+     - power-proof: 32 jobs, PROOF PASS; all unbounded (PDR, k-induction,
+       the equivalence tool's proof or a path check)
 
 Mutation check
 --------------

@@ -952,12 +952,9 @@ Open items
   on a bad input (``make power-proof``, record power-proof, in ``make
   signoff-power`` and CI). Six modules (cor_lane, cor_drain, dop_dft,
   dop_power, dop_avg, dop_top) differ on their own and are proved with the
-  environment they need, each environment proved by another job. Not proved:
-  the step from the DFT's magnitude, which the releases set apart while it
-  is not valid, into the power stage, which rests on reading the power
-  stage's RTL; SRAM contents, which the proofs leave free; the proofs are of
-  RTL, and the netlist is held to its RTL by the equivalence check of the
-  flow and sign-off.
+  environment they need, each environment proved by another job. The proofs
+  leave SRAM contents free and are of RTL; the netlist is held to its RTL
+  by the equivalence check of the flow and sign-off.
 - On release 1.4 the mutation check draws from the patched sources and
   kills 27 of 30 and 19 of 20. Mutants 21, 26 and 98 survive the locked
   bench beside 17, each equal to the design in the chip's port traces

@@ -62,7 +62,7 @@ power-dev   sign-off part  54f78e4   +0.438   0.000   +0.095  -          -      
 signoff-13  sign-off       aed9ef9   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
 signoff-14  sign-off       815d9b4   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
 release     release bars   815d9b4   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
-power-proof proofs         8f17b14   -        -       -       -          -       -            power-proof
+power-proof proofs         639f7d2   -        -       -       -          -       -            power-proof
 =========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in

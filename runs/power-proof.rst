@@ -8,14 +8,14 @@ function: release 1.3's module (the copy that ``make e64-src`` builds, with
 ``make power-src`` builds), both from reset, with the same inputs in every
 core cycle and the outputs compared in every cycle, in function mode
 (``scan_en`` held low). Run power-proof is ``make power-proof
-POWER_PROOF_PARALLEL=4`` on the working tree at commit ``8f17b14``, on the
-two copies it made: 31 jobs, ``PROOF PASS: 31 jobs``, 285 s of wall time on
+POWER_PROOF_PARALLEL=4`` on the working tree at commit ``639f7d2``, on the
+two copies it made: 32 jobs, ``PROOF PASS: 32 jobs``, 259 s of wall time on
 4 jobs at once. Every job is at the design's parameters (``LANES`` = 32);
 none needed a smaller one.
 
 .. code-block:: sh
 
-   make power-proof POWER_PROOF_PARALLEL=4        # power-proof: PROOF PASS: 31 jobs, 285 s
+   make power-proof POWER_PROOF_PARALLEL=4        # power-proof: PROOF PASS: 32 jobs, 259 s
 
 ``scripts/power_proof.py`` runs the jobs of ``tests/formal/power/proofs.toml``
 and writes ``build/e64/power/proof/results.txt``. A job passes only with the
@@ -79,29 +79,30 @@ Results by module
 
 Times are each job's own wall time in run power-proof, proof and bad input.
 "Unbounded" means PDR (ABC's ``pdr``), k-induction (SymbiYosys with Yices)
-or the equivalence tool's proof; no result below is bounded.
+or the equivalence tool's proof; power_input is a check of every path from
+one input. No result below is bounded.
 
 ================ ======================= ================================== ============ ===================================
 Module           Job                     Method                             Result, s    Bad input (counterexample, s)
 ================ ======================= ================================== ============ ===================================
-cor_lane         lane                    miter, PDR, multiclock; assumes    equal, 7     upper-bits gate without
-                                         ``add_even`` and ``add_odd``                    ``high_step`` (``shadow_out``, 4)
+cor_lane         lane                    miter, PDR, multiclock; assumes    equal, 6     upper-bits gate without
+                                         ``add_even`` and ``add_odd``                    ``high_step`` (``shadow_out``, 3)
                                          never both high (proved by array)
-cor_array        array                   miter, PDR, gates as enables;      equal, 280   drain's ``refresh`` held at 0
-cor_drain                                lanes as boxes (see below);                     (``sub_wr_data``, 5)
+cor_array        array                   miter, PDR, gates as enables;      equal, 253   drain's ``refresh`` held at 0
+cor_drain                                lanes as boxes (see below);                     (``sub_wr_data``, 6)
                                          assumes ``cor_valid`` never high
                                          in two cycles in a row (feed)
 (feed)           feed                    property of slot_ctrl and          proved, 0    a slot may start in the cycle
-                                         cor_feed, PDR, multiclock                       after another (14 steps, 1)
+                                         cor_feed, PDR, multiclock                       after another (1)
 (gate cell)      gate_lemma              property, PDR, multiclock          proved, 0    latch open while the clock is
                                                                                          high (1)
 dly_line         dly_line                equivalence tool                   equal, 1     third-stage gate without
                                                                                          ``valid_2`` (1)
 sram_512x32      sram_512x32             equivalence tool                   equal, 0     read gate opened by the request,
-                                                                                         a cycle early (0)
-sram_512x64      sram_512x64             equivalence tool                   equal, 0     the same (0)
+                                                                                         a cycle early (1)
+sram_512x64      sram_512x64             equivalence tool                   equal, 1     the same (1)
 map_banks        map_banks               miter, PDR, gates as enables;      equal, 2     the 512x32 read gate a cycle
-                                         the transform's pins split as                   early (``avg_dout``, 1)
+                                         the transform's pins split as                   early (``avg_dout``, 2)
                                          the banks read them
 sub_banks        sub_banks               miter, PDR                         equal, 4     the 512x64 read gate a cycle
                                                                                          early (``ram_dout0``, 1)
@@ -111,22 +112,25 @@ dop_dft          transform_control,      miter: PDR with the data           equa
                  transform_hold,         registers cut; k-induction         2; 1         (2); group gate only on loading
                  transform_front         (depth 1) under its invariants                  words (1); product gate a cycle
                                                                                          late (``dot_q``, 2)
-dop_power        power_stage             miter, PDR; ``power`` compared     equal, 25    power gate on ``mag_valid``, a
+dop_power        power_stage             miter, PDR; ``power`` compared     equal, 35    power gate on ``mag_valid``, a
                                          where ``power_valid`` is high                   cycle early (``power``, 1)
-dop_avg          average                 miter, PDR; ``power`` split where  equal, 98    address gate without
+(dop_power)      power_input             path check: ``mag`` reaches only   holds, 0     release 1.3's dop_power, whose
+                                         the sum register, behind the gate               sum takes ``mag`` in every
+                                         on ``mag_valid``                                cycle (fails, 0)
+dop_avg          average                 miter, PDR; ``power`` split where  equal, 236   address gate without
                                          not valid, map pins as read                     ``map_start`` (``avg_addr``, 2)
 dop_top          transform_control,      as dop_dft, with dop_power and     equal        as dop_dft
                  transform_front         dop_avg as boxes
-mbist            mbist                   equivalence tool                   equal, 16    check gate without ``busy`` (2)
-regs             regs                    equivalence tool                   equal, 15    status gate without
-                                                                                         ``bist_done`` (12)
+mbist            mbist                   equivalence tool                   equal, 13    check gate without ``busy`` (2)
+regs             regs                    equivalence tool                   equal, 13    status gate without
+                                                                                         ``bist_done`` (11)
 smp_fifo         smp_fifo                equivalence tool, two clocks       equal, 1     drop gate without the
                                                                                          ``drop_inc`` term (1)
 spi_slave        spi_slave               equivalence tool, two clocks       equal, 1     read hold gate without
                                                                                          ``read_capture`` (1)
 wfo_ctrl         wfo_ctrl                equivalence tool                   equal, 2     frame count gate without
                                                                                          ``frame_done`` (4)
-wfo_top          wfo_top                 equivalence tool (whole frame      equal, 1     the same, in wfo_top (22)
+wfo_top          wfo_top                 equivalence tool (whole frame      equal, 1     the same, in wfo_top (23)
                                          port)
 evaporite_core   core                    miter, PDR; its 16 units as boxes  equal, 1     BIST controller's test enable
                                          (``scan_en`` wiring only)                       held high (1)
@@ -175,7 +179,15 @@ Each of these was needed and each is proved:
   the product register agrees while the ring takes it, a group that is not
   its bin's first finds the whole ring agreeing, and in a bin's first group
   the entries written so far agree (``front_ring.sv``).
-- **Power stage** assumes the I-then-Q order (proved by transform_control).
+- **Power stage** assumes the I-then-Q order (proved by transform_control)
+  and compares the two releases on the same ``mag``. The DFTs of the two
+  releases set ``mag`` apart while ``mag_valid`` is low; job power_input
+  shows that in release 1.4's power stage ``mag`` reaches nothing but the
+  data of the sum register, whose gate opens only with ``mag_valid``
+  (``scripts/input_reach.py``, every path from the input on the design with
+  its gates as enables), so release 1.4's outputs are the same whatever
+  ``mag`` is in those cycles, and release 1.3's power stage given release
+  1.4's ``mag`` equals it as on its own.
   **Average** assumes ``power`` and ``power_sat`` equal where
   ``power_valid`` is high (proved by power_stage). **Map banks** assume the
   average's map pins equal as the banks read them (proved by average).
@@ -246,13 +258,10 @@ What was tried and not kept
 Open
 ----
 
-- The step from the DFT's ``mag``, which the releases set apart while
-  ``mag_valid`` is low, into the power stage rests on reading release 1.4's
-  dop_power: ``mag`` reaches only the sum register, whose gate opens only
-  with ``mag_valid``. power_stage proves the two releases equal on the same
-  ``mag``; no job proves that step.
 - Mutants 21 and 98 at their modules' ports, and mutant 26 at the chip's
   ports, as above.
 - The proofs are of RTL: release 1.3's against release 1.4's. Release 1.4's
   netlist against its RTL is the sign-off command's and the flow's
   equivalence check.
+- The SRAM macros' contents are free in every job, so a claim that needs
+  them (mutant 98 at the delay line's ports) is out of reach of these jobs.
