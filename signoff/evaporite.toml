@@ -97,7 +97,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func", "mbist"]
-reason = "rst_n acts directly in the SPI domain. spi_sck is stopped when it rises, because a frame starts at least 50 ns later."
+reason = "rst_n acts directly in the SPI domain and may rise while spi_sck runs (Evaporite-GRC specification, section Resets), so the first flops of the bit counter and the shift register can go metastable at that edge. The core takes no request until it has seen spi_cs_n high after rst_n rose, so the requests of a frame under way at the release are dropped, and once the core is armed spi_cs_n high clears the framing flops within three core clocks, inside its 50 ns high time, before the next frame."
 
 [[crossing]]
 scheme = "reset"
@@ -114,7 +114,7 @@ reason = "Gray-coded write and read pointers and drop count, of which one bit ch
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_fifo.g_entry*"]
-reason = "A FIFO word is read only below the synchronized write pointer, two sample clocks after it was written."
+reason = "A FIFO word is read only below the synchronized write pointer, at least two core clocks after it was written."
 
 # SPI
 [[crossing]]

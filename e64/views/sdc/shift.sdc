@@ -43,8 +43,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # reset
 # rst_n asserts asynchronously in every domain and is released through reset_sync in the core and sample
-# domains, and in the SPI domain only while spi_sck is stopped. Its assertion must reach every flop well inside
-# the 40 ns minimum reset pulse, so it is bounded at 20 ns.
+# domains. In the SPI domain it acts directly and may rise while spi_sck runs, so the first flops of the bit
+# counter and the shift register can go metastable at that edge. The core takes no request until it has seen
+# spi_cs_n high after rst_n rose, so a frame under way at the release is ignored, and once the core is armed
+# spi_cs_n high clears those framing flops, within three core clocks and so inside its 50 ns high time before
+# the next frame. Its assertion must reach every flop well inside the 40 ns minimum reset pulse, so it is
+# bounded at 20 ns.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 # release is not timed against any clock
 set_false_path -hold -from [get_ports rst_n]
