@@ -66,7 +66,8 @@ Clocks
 this by deriving both from one reference, so the sample FIFO only absorbs their
 phase. If the rule is broken the FIFO fills and pairs are dropped and counted
 (see `Sample input`_). If the sample clock is slower than half the core clock,
-the core idles between pairs and nothing is lost.
+the core idles between pairs and nothing is lost, except as `Sample input`_
+says for a FIFO that has filled.
 
 ``spi_sck`` runs only while ``spi_cs_n`` is low.
 
@@ -91,9 +92,17 @@ Within the chip a pair is an 8-bit word ``{dir_i, dir_q, ref_i, ref_q}``, with
 sample is ``{ref_i, ref_q}``.
 
 The pairs pass through an 8-deep FIFO into the core, which takes one pair every
-two core cycles at most. A pair that arrives at a full FIFO is dropped. Dropped
-pairs are counted in ``DROP_COUNT``, set ``STATUS.PAIR_DROP`` and are counted in
-the header of the frame that holds the map of the next pair taken.
+two core cycles at most. A pair that arrives at a full FIFO is dropped. Once
+the FIFO has filled, the first two pairs after ``smp_clk`` stops, or after one
+long period, can also be dropped and are counted, because the write side
+updates its view of the read pointer only on ``smp_clk`` edges.
+
+Dropped pairs are counted in ``DROP_COUNT``, set ``STATUS.PAIR_DROP`` and are
+counted in the header of the frame that holds the map under way when the drop
+reaches the core, at most 5 core cycles after the ``smp_clk`` edge that dropped
+it. Within eight pairs of a map's end the gap in the stream can fall in the next
+map, and so in the next frame. Pairs dropped before the soft reset is released
+are counted in ``DROP_COUNT`` only.
 
 Processing, bit exact
 ---------------------
@@ -273,8 +282,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at 7-bit addresses. Unlisted addresses read as zero
-and ignore writes. Fields not listed read as zero. Shadowed registers (S) are
-written to a shadow copy, which a commit makes active (see `Commit`_).
+and ignore writes. Fields not listed read as zero. A read returns each field as
+written, the shadow copy for a shadowed register, not the value that it acts as.
+Shadowed registers (S) are written to a shadow copy, which a commit makes active
+(see `Commit`_).
 
 ======= =================== ====== ============ ================================================================================
 Address Name                Access Reset        Fields
@@ -341,7 +352,8 @@ Bit   Name               Set by
                          sub-sum banks 0 and 1, 23 to 26 map banks 0 to 3)
 ===== ================== ===========================================================
 
-``host_irq`` is high while any ``STATUS[8:0] & IRQ_ENABLE[8:0]`` is set.
+``host_irq`` is high while any ``STATUS[8:0] & IRQ_ENABLE[8:0]`` is set, one
+core cycle later.
 
 Commit
 ~~~~~~
@@ -364,9 +376,11 @@ Tracker
 The tracker follows the GPS L1 C/A signal in the direct stream. It starts when
 ``TRK_ENABLE`` changes from 0 to 1, or when soft reset is released with it set.
 At the start both NCO phases and both loop integrators are zero, the rates are
-the base values, the state is pull-in and the lock counter is zero. Clearing
-``TRK_ENABLE`` stops the tracker and holds its rates and sums; ``TRK_STATE``
-then reads 0, and no lock or loss event is raised.
+the base values, the state is pull-in and the lock counter is zero, and
+``TRK_PROMPT_I`` to ``TRK_LATE`` read 0 until the first dump. Clearing
+``TRK_ENABLE`` stops the tracker and holds its rates and sums. The state field
+of ``TRK_STATE`` then reads 0 (off) and its dump count holds, and no lock or
+loss event is raised.
 
 - Carrier NCO (32 bits) adds the carrier rate on every pair from the first one;
   the index ``phase[31:29]`` rotates the direct sample by the table in
@@ -389,12 +403,12 @@ then reads 0, and no lock or loss event is raised.
   (ep >>> KP_C)``, ``code_int += ec >>> KI_D`` and ``code_rate = CODE_BASE +
   code_int + (ec >>> KP_D)``, all modulo 2^32.
 - The new rates are in the rate registers 4 core cycles after the dump's pair
-  is taken, within the 5-cycle limit. The NCOs add two cycles after a pair is
+  is taken, within the 5-cycle limit. The NCOs add three cycles after a pair is
   taken, so every pair of the next map, from its first, uses the new rates.
 - Dumps also happen while the code waits; their sums are zero, so the rates
-  take up any new base value and the lock test sees a bad dump. The bases,
-  gains and threshold are read at each dump, the PRN and the code wait only at
-  the start.
+  take up any new base value and the lock test sees a bad dump unless
+  ``TRK_LOCK_THRESH`` is 0. The bases, gains and threshold are read at each
+  dump, the PRN and the code wait only at the start.
 - Lock: a dump is good if ``|PI| >= TRK_LOCK_THRESH`` and ``|PI| >= 2*|PQ|``.
   Four good dumps in a row take pull-in to locked, and four bad dumps in a row
   take locked back to pull-in. The counter of consecutive dumps clears on every
@@ -405,11 +419,12 @@ Memory BIST
 
 Writing 1 to ``BIST_START`` sets ``CTRL.SOFT_RESET``, which stops the datapath,
 and then runs March C- on all seven memories at once. ``STATUS.BIST_BUSY`` is
-high while it runs (about 5,200 core cycles). At the end ``BIST_DONE`` is set,
-and ``BIST_FAIL`` and ``BIST_FAIL_MAP`` give the result. ``SOFT_RESET`` stays
-set, and cannot be cleared while BIST runs; the host clears it after reading the
-result. A ``BIST_START`` while BIST runs is ignored, its bit 1 included. See
-`Test procedure`_.
+high while it runs (5,139 core cycles). At the end ``BIST_DONE`` is set, and
+``BIST_FAIL`` and ``BIST_FAIL_MAP`` give the result. ``SOFT_RESET`` stays set,
+and cannot be cleared while BIST runs; the host clears it after reading the
+result. A ``CTRL`` write during a run sets ``TRK_ENABLE`` and ``WF_ENABLE`` as
+written, and ``SOFT_RESET`` stays 1. A ``BIST_START`` while BIST runs is
+ignored, its bit 1 included. See `Test procedure`_.
 
 Bit 1 of the write that starts BIST selects the data background of that run
 and is kept as ``BIST_START.BACKGROUND``:
@@ -477,6 +492,67 @@ Port            ``rst_n`` low                ``SOFT_RESET`` = 1
 sample input    ignored                      written into the FIFO, discarded
 ``scan_out``    low                          low
 =============== ============================ ============================
+
+Latencies
+---------
+
+The longest time from each event that a host or a testbench sees to its
+result, in core cycles, is below. ``G`` is the number of lanes, and the two
+figures are those of ``evaporite`` and ``evaporite64``. A pair is taken at the
+core clock edge at which ``PAIR_COUNT`` counts it. Times from an ``smp_clk`` or
+``spi_sck`` edge include one cycle for a synchronizer that resolves late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - From
+     - To
+     - Longest (core cycles)
+   * - rising ``smp_clk`` edge
+     - its pair taken
+     - 4, or 12 behind pairs left by a filled FIFO
+   * - rising ``smp_clk`` edge that drops a pair
+     - counted in ``DROP_COUNT`` and in its map
+     - 5
+   * - falling ``spi_sck`` edge after a write's 40th rising edge
+     - the register holds the new value
+     - 1
+   * - falling ``spi_sck`` edge after a ``CTRL`` write's 40th rising edge
+     - ``SOFT_RESET`` set or cleared in the datapath
+     - 2
+   * - a map's last pair taken
+     - ``EPOCH`` and the committed settings
+     - 1
+   * - a map's last pair taken
+     - ``STATUS.COMMIT_DONE``
+     - 2
+   * - a map's last pair taken
+     - ``TRK_PROMPT_I`` to ``TRK_LATE``
+     - 3
+   * - a map's last pair taken
+     - tracker rates and ``TRK_STATE``
+     - 4
+   * - a map's last pair taken
+     - ``STATUS.TRK_LOCK`` or ``TRK_LOSS``
+     - 5
+   * - a map's last pair taken
+     - ``MAP_COUNT``, after the transform
+     - 25 + 257 G (6,193 and 8,249)
+   * - a map's last pair taken
+     - ``wf_frame`` rising with the frame's first byte
+     - 31 + 257 G (6,199 and 8,255)
+   * - a change of ``STATUS[8:0]`` or ``IRQ_ENABLE``
+     - ``host_irq``
+     - 1
+
+A pair captured just before ``smp_clk`` stops is taken with no later
+``smp_clk`` edge. Pairs wait ahead of a new one only once the FIFO has filled
+(see `Sample input`_). A write lands at most 4 core cycles after its 40th
+rising ``spi_sck`` edge, so at 15 MHz it lands before the falling edge or at
+the first core edge after it. The frame figure holds for the last map of an
+average with ``WF_ENABLE`` set and the frame port free, and does not depend on
+``SUB_LEN``, the shifts or the tracker.
 
 Requests that meet
 ------------------

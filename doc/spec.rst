@@ -91,10 +91,16 @@ second fills any small FIFO within milliseconds.
 
 If the rule is broken, the chip degrades gracefully. A pair that finds the FIFO
 full is dropped, ``DROP_COUNT`` and ``STATUS.PAIR_DROP`` record it, and the
-header of the frame whose maps lost pairs carries the count, so the ground
-software can discard that frame. At +100 ppm the 8-deep FIFO fills after about
-80,000 pairs and then loses one pair in 10,000. A slow sample clock only
-leaves idle cycles.
+header of the frame that holds the map under way when the drop reaches the
+core carries the count, so the ground software can discard that frame. The
+Evaporite-GRC interface, section Sample input, bounds when a drop reaches the
+core and says which drops reach no frame. At +100 ppm the FIFO drops its first
+pair after about 50,000 pairs, because pairs in the pointer synchronizers
+count against its depth, and then loses one pair in 10,000. A slow sample
+clock only leaves idle cycles, except that once the FIFO has filled, the first
+two pairs after the sample clock stops, or after one long period, can also be
+dropped, because the write side updates its view of the read pointer only on
+sample clock edges.
 
 Modes
 ~~~~~

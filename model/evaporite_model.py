@@ -466,7 +466,8 @@ def run(pairs, writes, lanes=32, landing=1, transform_latency=TRANSFORM_LATENCY_
 
     writes: list of (trigger, address, data); trigger None is a write during the initial soft
     reset. A write with trigger t lands after pair t + landing has been taken.
-    drop_pairs: for each dropped pair, the index of the taken pair that follows it.
+    drop_pairs: for each dropped pair, the index of the first pair taken after the drop reaches
+    the core.
     """
     pairs = np.asarray(pairs, dtype=np.int64)
     dir_i, dir_q, ref_i, ref_q = decode_pairs(pairs)
