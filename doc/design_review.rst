@@ -197,6 +197,8 @@ the routed layout route-2 and its whole sign-off run signoff-3 (runs table).
      - signoff-3
    * - R4
      - ``spi_reset`` releases ``rst_n`` in each bit of a frame and passes.
+       The crossing check's entry for ``rst_n`` into the SPI domain gives
+       this arming as its reason in all four configurations (crossings-1).
      - bench
    * - R5
      - ``fullscale`` saturates sub-sums, power and average and passes.

@@ -63,6 +63,7 @@ signoff-13  sign-off       aed9ef9   +0.438   0.000   +0.095  -          0      
 signoff-14  sign-off       815d9b4   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
 release     release bars   815d9b4   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
 power-proof proofs         639f7d2   -        -       -       -          -       -            power-proof
+crossings-1 crossings      aee0a1c   -        -       -       -          -       -            crossings-1
 =========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
@@ -125,6 +126,9 @@ same build.
 power-proof is ``make power-proof``, the proofs that release 1.4's clock
 gates keep release 1.3's function, made on the two source copies of the
 working tree at the named commit.
+crossings-1 is the crossing and ``rebuilt`` checks of all four
+configurations after their crossing reasons were restated, on the four
+layouts rebuilt from the named commit, each equal to its release's.
 Records of the closure of each class that signoff-1 failed are
 closure-outline, closure-slits, closure-feeds, closure-fill, closure-floorplan
 and closure-tests.
