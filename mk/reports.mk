@@ -259,3 +259,43 @@ power-record-fault:
 	  > $(POWER_RECORD_DIR)/fault/record.log; then echo "power_record passed a table without a register"; exit 1; fi
 	grep "^POWER RECORD FAIL: 1 instances differ between the power table and the netlist" $(POWER_RECORD_DIR)/fault/record.log
 	echo "power_record failed the cut table, as it should"
+
+# SPI frames cut short inside a read's data bits or broken by rst_n, and spi_miso outside the data bits (tests/spi),
+# on the RTL: each run four-state from X, and with the SPI slave two-state from all zeros, where only the frames
+# themselves can show a register that keeps a stale bit. spi-frames-fault runs the same on a copy whose spi_miso
+# register lost its reset (tests/faults/spi_miso_reset.patch), which every run from zeros but the first frame's, and
+# every run from X, must fail on spi_miso.
+SPI_DIR ?= build/spi
+SPI_RTL ?= rtl
+SPI_RUNS = first_frame cut_read reset_read
+SPI_STARTS = x 0
+SPI_BENCH = tests/spi/spi_frames_tb.sv
+.PHONY: spi-frames spi-frames-fault
+spi-frames:
+	@rm -rf $(SPI_DIR) && mkdir -p $(SPI_DIR); failed=0; \
+	for run in $(SPI_RUNS); do for start in $(SPI_STARTS); do \
+	  log=$(SPI_DIR)/$$run-$$start.log; status=0; \
+	  timeout 600 tools/rtl_sim.sh spi_frames_tb $(SPI_DIR)/cache-$$run-$$start 2 $$start spi_slave $(MUTANT17_MODELS) \
+	    $(SPI_RTL)/evaporite_pkg.sv $$(ls $(SPI_RTL)/*.sv | grep -v /evaporite_pkg.sv) $(SPI_BENCH) +test=$$run \
+	    > $$log 2>&1 || status=$$?; \
+	  rm -rf $(SPI_DIR)/cache-$$run-$$start; \
+	  if [ $$status = 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "SPI FRAMES PASS: $$run from $$start, $$(grep -h 'checks of spi_miso' $$log)"; \
+	  else failed=$$((failed + 1)); \
+	    echo "SPI FRAMES FAIL: $$run from $$start, exit $$status: $$(grep -h -m1 'BENCH FAIL\|ERROR' $$log)"; fi; \
+	done; done; \
+	[ $$failed = 0 ]
+
+spi-frames-fault:
+	rm -rf build/spi-fault && mkdir -p build/spi-fault && cp -r rtl build/spi-fault/rtl
+	patch -d build/spi-fault -p1 --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/tests/faults/spi_miso_reset.patch \
+	  > build/spi-fault/patch.log 2>&1 || { cat build/spi-fault/patch.log; echo "the fault does not apply"; exit 1; }
+	if grep -E -i "offset|fuzz|reversed|ignored|hunk .*failed" build/spi-fault/patch.log; then \
+	  echo "the fault does not apply exactly"; exit 1; fi
+	if $(MAKE) --no-print-directory spi-frames SPI_RTL=build/spi-fault/rtl SPI_DIR=build/spi-fault/runs \
+	  > build/spi-fault/spi.log 2>&1; then cat build/spi-fault/spi.log; echo "spi-frames passed the fault"; exit 1; fi
+	cat build/spi-fault/spi.log
+	@for expected in "first_frame from x" "cut_read from x" "cut_read from 0" "reset_read from x" "reset_read from 0"; do \
+	  grep -q "^SPI FRAMES FAIL: $$expected, exit 1: BENCH FAIL: spi_miso [x1] " build/spi-fault/spi.log \
+	    || { echo "spi-frames did not fail $$expected on spi_miso"; exit 1; }; done
+	echo "spi-frames failed the spi_miso register without its reset on spi_miso, as it should"

@@ -166,6 +166,13 @@ says = "FLOORPLAN FAIL"
 patch = "tests/faults/e64_cases_48lag.patch"
 fails = "bench"
 
+# A second bench of the chip: read frames cut short inside their data bits or broken by rst_n, and spi_miso outside
+# a read's data bits (Evaporite-GRC interface, section SPI)
+[[extra_bench]]
+top = "spi_frames_tb"
+files = ["tests/spi/spi_frames_tb.sv"]
+plusargs = ["+test=first_frame", "+test=cut_read", "+test=reset_read"]
+
 [power]
 workload = "+test=workload +case_set=lanes32"
 

@@ -187,6 +187,13 @@ needs = ["build/flow/scan/scan.def"]
 command = "python3 scripts/check_floorplan.py build/flow/scan/scan.def --geometry build/flow/floorplan/geometry.tcl"
 says = "FLOORPLAN FAIL"
 
+# A second bench of the chip: read frames cut short inside their data bits or broken by rst_n, and spi_miso outside
+# a read's data bits (Evaporite-GRC interface, section SPI)
+[[extra_bench]]
+top = "spi_frames_tb"
+files = ["tests/spi/spi_frames_tb.sv"]
+plusargs = ["+test=first_frame", "+test=cut_read", "+test=reset_read"]
+
 [power]
 workload = "test=workload"
 
