@@ -220,7 +220,10 @@ foreach inst [$block getInsts] {
       south { set bus [list [lindex $strap 0] [expr {[$pad yMax] - $strap_far}] [lindex $strap 2] [expr {[$pad yMax] - $bus_near}]] }
       north { set bus [list [lindex $strap 0] [expr {[$pad yMin] + $bus_near}] [lindex $strap 2] [expr {[$pad yMin] + $strap_far}]] }
     }
-    if {$layer ne $top1} {
+    # A strap on TopMetal2 that starts on the pad's own TopMetal2 pin gets no cuts onto the bus: the pad joins
+    # that pin to its bus with TopVia2 cuts of its own, which its LEF does not show, and cuts drawn here would fall
+    # on them.
+    if {$layer ne $top1 && $pin_far eq ""} {
       via_array $swire $via $bus
     }
     if {$layer ne $ring_layer} {

@@ -1,4 +1,5 @@
-# Antenna check of the final GDS with the kit's KLayout deck and a strict copy of it, included by the Makefile
+# Checks of the GDS with the kit's KLayout decks, included by the Makefile: antennas with the kit's deck and a strict
+# copy of it, and the kit's main and maximal DRC decks on the pad ring
 
 # The check takes the GDS as it stands and never runs the flow. The pad cells' inputs are judged here, since no
 # LEF of theirs carries a gate area.
@@ -58,3 +59,50 @@ antenna-gds-fault:
 	  tail -20 $(ANTENNA_DIR)/fault/antenna.log; echo "antenna-gds failed, but not on $(ANTENNA_FAULT_PAD)"; exit 1; fi
 	grep -E "^  run time|^antenna-gds:" $(ANTENNA_DIR)/fault/antenna.txt
 	echo "antenna-gds failed the long antenna on $(ANTENNA_FAULT_PAD), as it should"
+
+# The kit's DRC decks, main and maximal, on the pad ring (scripts/pad_ring_drc.py), since the sign-off command's DRC
+# reads no cut inside a pad. PAD_RING_LAYOUT is the final GDS, or a DEF, which the check streams with the kit's
+# cells: pad-ring-drc-early checks the floorplan's supply pads and their feeds that way. Each fault target adds one
+# TopVia2 cut on a VDD pad's own cuts under its TopMetal2 pin, as the feeds drew them before release 1.5, which must
+# fail the check on TV2 rules there.
+PAD_RING_LAYOUT ?= $(S)/final/evaporite.gds
+PAD_RING_DIR ?= $(S)/padring
+PAD_RING_THREADS ?= 2
+PAD_RING_TIMEOUT ?= 7200
+# Ring cells to check, by the start of their names (a Python regular expression). At the floorplan the layout's
+# feeds lie over the core supply pads, sg13g2_IOPadVdd and sg13g2_IOPadVss, and the early check takes those.
+PAD_RING_CELLS ?= .*
+PAD_RING_EARLY_CELLS = sg13g2_IOPadV
+PAD_RING_CHECK = timeout $(PAD_RING_TIMEOUT) $(PYTHON_KLAYOUT) scripts/pad_ring_drc.py --threads $(PAD_RING_THREADS) \
+  --cells '$(PAD_RING_CELLS)' \
+  $(foreach lef,$(LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) --map $(PLATFORM)/sg13g2.map
+
+.PHONY: pad-ring-drc pad-ring-drc-fault pad-ring-drc-early pad-ring-drc-early-fault
+pad-ring-drc:
+	@test -f $(PAD_RING_LAYOUT) || { echo "PAD RING DRC FAIL: no layout $(PAD_RING_LAYOUT)"; exit 1; }
+	rm -rf $(PAD_RING_DIR) && mkdir -p $(PAD_RING_DIR)
+	status=0; $(PAD_RING_CHECK) $(PAD_RING_LAYOUT) --out $(PAD_RING_DIR) > $(PAD_RING_DIR)/report.txt 2>&1 \
+	  || status=$$?; grep -v "^Warning: No mapping" $(PAD_RING_DIR)/report.txt; exit $$status
+
+pad-ring-drc-early: $(S)/floorplan/floorplan.odb
+	$(MAKE) --no-print-directory pad-ring-drc PAD_RING_LAYOUT=$(S)/floorplan/floorplan.def PAD_RING_DIR=$(S)/padring-early \
+	  PAD_RING_CELLS='$(PAD_RING_EARLY_CELLS)' 
+
+pad_ring_fault = mkdir -p $(2) && $(PYTHON_KLAYOUT) tests/faults/feed_cut_on_pad.py $(1) $(2)/$(notdir $(1)) && \
+  if $(MAKE) --no-print-directory pad-ring-drc PAD_RING_LAYOUT=$(2)/$(notdir $(1)) PAD_RING_DIR=$(2)/check $(3) \
+    > $(2)/check.log 2>&1; then cat $(2)/check.log; echo "pad-ring-drc passed a TopVia2 cut on a pad's own"; exit 1; fi; \
+  cat $(2)/check.log; \
+  grep -E "^  COUNTED +TV2\.[ab] " $(2)/check.log > /dev/null \
+    || { echo "pad-ring-drc failed, but not on TV2.a or TV2.b"; exit 1; }; \
+  grep -E "^PAD RING DRC FAIL: [0-9]+ markers" $(2)/check.log > /dev/null \
+    || { echo "pad-ring-drc failed, but not on markers"; exit 1; }; \
+  echo "pad-ring-drc failed the TopVia2 cut on a VDD pad's own cuts, as it should"
+
+pad-ring-drc-fault:
+	@test -f $(PAD_RING_LAYOUT) || { echo "PAD RING DRC FAIL: no layout $(PAD_RING_LAYOUT)"; exit 1; }
+	rm -rf $(PAD_RING_DIR)-fault
+	$(call pad_ring_fault,$(PAD_RING_LAYOUT),$(PAD_RING_DIR)-fault)
+
+pad-ring-drc-early-fault: $(S)/floorplan/floorplan.odb
+	rm -rf $(S)/padring-early-fault
+	$(call pad_ring_fault,$(S)/floorplan/floorplan.def,$(S)/padring-early-fault,PAD_RING_CELLS='$(PAD_RING_EARLY_CELLS)')

@@ -148,6 +148,8 @@ e64-signoff-run: $(S)/final/evaporite.gds $(S)/synth/synth.v
 	( $(MAKE) antenna-gds > $(ANTENNA_LOG) 2>&1 ) & antenna=$$!; \
 	signoff run signoff/evaporite64.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	wait $$antenna || failed="$$failed antenna-gds"; tail -40 $(ANTENNA_LOG); \
+	$(MAKE) pad-ring-drc || failed="$$failed pad-ring-drc"; \
+	$(MAKE) pad-ring-drc-fault || failed="$$failed pad-ring-drc-fault"; \
 	$(MAKE) views || failed="$$failed views"; \
 	$(MAKE) port-timing || failed="$$failed port-timing"; \
 	$(MAKE) ir-125 || failed="$$failed ir-125"; \

@@ -1,15 +1,17 @@
-# Release 1.2: the memory BIST's checkerboard background as an ECO on release 1.1's routed layout, included by the
-# Makefile
+# Releases 1.2 and 1.5: the memory BIST's checkerboard background as an ECO on release 1.1's routed layout, included
+# by the Makefile
 
-# This tree's flow builds release 1.1, which is the ECO's base, and its routed DEF must equal the one that release
-# 1.1 was signed off on. The design change is the patches in eco/, applied to a copy of the tree, and the layout
-# change is scripts/eco_background.py on the base's routed DEF. The copy, the ECO's layout and every check of it live
-# in build/eco, and each ECO target below runs the Makefile's own targets there.
+# Release 1.5 is release 1.2 with the supply feeds of flow/pdn.tcl as they are now: a strap on a VDD pad draws no
+# TopVia2 cuts onto the pad's bus, where the pad has its own. This tree's flow builds release 1.1 with those feeds,
+# which is the ECO's base, and its routed DEF must equal the one pinned below; it differs from release 1.1's only by
+# those cuts. The design change is the patches in eco/, applied to a copy of the tree, and the layout change is
+# scripts/eco_background.py on the base's routed DEF. The copy, the ECO's layout and every check of it live in
+# build/eco, and each ECO target below runs the Makefile's own targets there.
 BASE_FLOW = build/flow
-BASE_DEF_SHA256 = be116c15c72bd4cb6b237e562010421a644d656f95b7912414b4b75ae3ad8f7e
+BASE_DEF_SHA256 = 4177f9b29fa4698a24966f90ade17f9c1e752e0310c1346fab7e5053617388a9
 BASE_THREADS = 8
-# release 1.2's routed ECO DEF, as signed off in run signoff-7
-ECO_DEF_SHA256 = 7d8d41bddc38f0d4b080f0a4489f5a6bca410844d1cc9173aceae1f9239aee61
+# release 1.5's routed ECO DEF, which differs from release 1.2's (signoff-7) only by the feed cuts
+ECO_DEF_SHA256 = a470d252386a8e77a63458345b02ec2415c0e454231f96df49bc7e1ac5147cb9
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
 E = $(ECO_BUILD)/flow
@@ -28,22 +30,22 @@ ECO_MAKE = $(MAKE) --no-print-directory $(ECO_VARS)
 .PHONY: base check-base check-eco eco-src eco-synth eco eco-final eco-views eco-update-views eco-picture eco-timing signoff \
   eco-signoff-run eco-gate-faults bist-bridge-rtl bist-bridge-netlist eco-connections
 
-# release 1.1, rebuilt by this tree's flow at the thread count of its sign-off run
+# release 1.1 with release 1.5's feeds, rebuilt by this tree's flow at the thread count of release 1.1's sign-off run
 base:
 	$(MAKE) --no-print-directory route BUILD_DIR=$(BASE_FLOW) FLOW_THREADS=$(BASE_THREADS)
 	$(MAKE) --no-print-directory check-base
 
 check-base:
 	@if echo "$(BASE_DEF_SHA256)  $(BASE_FLOW)/route/route.def" | sha256sum --check --status; then \
-	  echo "base: routed DEF equals release 1.1's ($(BASE_DEF_SHA256))"; \
-	else echo "base: $(BASE_FLOW)/route/route.def differs from release 1.1's routed DEF"; \
+	  echo "base: routed DEF equals release 1.1's with release 1.5's feeds ($(BASE_DEF_SHA256))"; \
+	else echo "base: $(BASE_FLOW)/route/route.def differs from release 1.1's routed DEF with release 1.5's feeds"; \
 	  sha256sum $(BASE_FLOW)/route/route.def; exit 1; fi
 
-# release 1.2's routed ECO DEF, which 'make eco' must give again
+# release 1.5's routed ECO DEF, which 'make eco' must give again
 check-eco:
 	@if echo "$(ECO_DEF_SHA256)  $(ECO_DIR)/repair/eco.def" | sha256sum --check --status; then \
-	  echo "eco: routed ECO DEF equals release 1.2's ($(ECO_DEF_SHA256))"; \
-	else echo "eco: $(ECO_DIR)/repair/eco.def differs from release 1.2's routed ECO DEF"; \
+	  echo "eco: routed ECO DEF equals release 1.5's ($(ECO_DEF_SHA256))"; \
+	else echo "eco: $(ECO_DIR)/repair/eco.def differs from release 1.5's routed ECO DEF"; \
 	  sha256sum $(ECO_DIR)/repair/eco.def; exit 1; fi
 
 # The copy is made afresh each time. A patch that needs an offset or fuzz, or is already in, stops the build.
@@ -159,7 +161,7 @@ bist-bridge-netlist:
 eco-gate-faults: gate-faults
 	$(call gate_fault,bridge_sram_output,bist_netlist,'^BIST BACKGROUND solid: PASS' '^BIST BACKGROUND checkerboard: FAIL \(BIST_FAIL_MAP 0b0010000\)' '^BIST FAIL: BIST_FAIL_MAP 0b0010000 with the checkerboard background')
 
-# Sign-off of release 1.2: the base, the patched copy and its synthesis, the ECO's layout, then the sign-off command
+# Sign-off of release 1.5: the base, the patched copy and its synthesis, the ECO's layout, then the sign-off command
 # on the ECO's configuration and the project's own checks on the ECO's layout, and the base's digest again. Every
 # part runs, and the target fails if any part failed.
 signoff: base eco-src
@@ -173,6 +175,8 @@ eco-signoff-run: $(S)/final/evaporite.gds $(S)/synth/synth.v
 	( $(MAKE) antenna-gds > $(ANTENNA_LOG) 2>&1 ) & antenna=$$!; \
 	signoff run signoff/evaporite_eco.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	wait $$antenna || failed="$$failed antenna-gds"; tail -40 $(ANTENNA_LOG); \
+	$(MAKE) pad-ring-drc || failed="$$failed pad-ring-drc"; \
+	$(MAKE) pad-ring-drc-fault || failed="$$failed pad-ring-drc-fault"; \
 	$(MAKE) views || failed="$$failed views"; \
 	$(MAKE) port-timing || failed="$$failed port-timing"; \
 	$(MAKE) ir-125 || failed="$$failed ir-125"; \

@@ -1,4 +1,4 @@
-# Release 1.4: evaporite64 with its power recovered, included by mk/e64.mk
+# Releases 1.4 and 1.6: evaporite64 with its power recovered, included by mk/e64.mk
 #
 # The sources are release 1.3's copy with e64/power.patch applied on top, made afresh in build/e64/power/src. The
 # outline and flow settings are e64/power.mk, and everything it builds is in build/e64/power, so that release 1.3's
@@ -16,9 +16,11 @@ POWER_VARS = BUILD_DIR=$(POWER_FLOW) RTL="$(POWER_RTL)" DESIGN_SETTINGS=e64/powe
 POWER_MAKE = $(MAKE) --no-print-directory $(POWER_VARS)
 POWER_THREADS = 8
 
-# release 1.3's routed DEF, which its build must still give, and release 1.4's own
-E64_DEF_SHA256 = 6b9275db84031b9478c7df50e118d8040bb1916f220bdde9d11a2eb96e16b341
-POWER_DEF_SHA256 = cfb586bd0662f51f3a81227ecdc06b7903cacd34522ad9d96bd993b530dcf976
+# Release 1.6 is release 1.4 with the supply feeds of flow/pdn.tcl as they are now: a strap on a VDD pad draws no
+# TopVia2 cuts onto the pad's bus, where the pad has its own. Pinned below are release 1.3's routed DEF as this tree
+# builds it, with the same feeds, and release 1.6's own; each differs from release 1.3's and 1.4's only by those cuts.
+E64_DEF_SHA256 = 65f779c219978df30586ad09ff0ddfa0e21e836e7d23dd030ad70d9f943a02b1
+POWER_DEF_SHA256 = 0d4f89c551e0c19cf3d5aeb99d6b077b369e9dedb373fcbf71f7068f7937c581
 
 .PHONY: power-src power-synth power power-timing power-cts power-final power-views power-update-views power-picture \
   power-power-record power-mutants earlier-releases check-power \
@@ -85,23 +87,23 @@ power-proof: e64-src power-src
 power-mutants: power-src
 	tests/mutants/run.sh
 
-# The earlier releases' routed DEFs, which their builds from this tree must give again
+# The routed DEFs of the earlier layouts, which their builds from this tree must give again
 check-e64:
 	@if echo "$(E64_DEF_SHA256)  $(E64_FLOW)/route/route.def" | sha256sum --check --status; then \
-	  echo "e64: routed DEF equals release 1.3's ($(E64_DEF_SHA256))"; \
-	else echo "e64: $(E64_FLOW)/route/route.def differs from release 1.3's routed DEF"; \
+	  echo "e64: routed DEF equals release 1.3's with release 1.6's feeds ($(E64_DEF_SHA256))"; \
+	else echo "e64: $(E64_FLOW)/route/route.def differs from release 1.3's routed DEF with release 1.6's feeds"; \
 	  sha256sum $(E64_FLOW)/route/route.def; exit 1; fi
 earlier-releases: e64 eco
 	$(MAKE) --no-print-directory check-e64
 check-power:
 	@if echo "$(POWER_DEF_SHA256)  $(POWER_FLOW)/route/route.def" | sha256sum --check --status; then \
-	  echo "power: routed DEF equals release 1.4's ($(POWER_DEF_SHA256))"; \
-	else echo "power: $(POWER_FLOW)/route/route.def differs from release 1.4's routed DEF"; \
+	  echo "power: routed DEF equals release 1.6's ($(POWER_DEF_SHA256))"; \
+	else echo "power: $(POWER_FLOW)/route/route.def differs from release 1.6's routed DEF"; \
 	  sha256sum $(POWER_FLOW)/route/route.def; exit 1; fi
 
-# Sign-off of release 1.4: the copy, its layout and GDS, the sign-off command on its configuration, the project's
+# Sign-off of release 1.6: the copy, its layout and GDS, the sign-off command on its configuration, the project's
 # own checks on its layout and the power record. Every part runs, and the target fails if any part failed. Then
-# releases 1.1 to 1.3 are rebuilt from the tree and held to their digests.
+# release 1.5 and releases 1.1 and 1.3 with the same feeds are rebuilt from the tree and held to their digests.
 signoff-power: power-src
 	$(POWER_MAKE) power-signoff-run FLOW_THREADS=$(POWER_THREADS)
 	$(MAKE) --no-print-directory earlier-releases
@@ -112,6 +114,8 @@ power-signoff-run: $(S)/final/evaporite.gds $(S)/synth/synth.v
 	( $(MAKE) antenna-gds > $(ANTENNA_LOG) 2>&1 ) & antenna=$$!; \
 	signoff run signoff/evaporite64_power.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	wait $$antenna || failed="$$failed antenna-gds"; tail -40 $(ANTENNA_LOG); \
+	$(MAKE) pad-ring-drc || failed="$$failed pad-ring-drc"; \
+	$(MAKE) pad-ring-drc-fault || failed="$$failed pad-ring-drc-fault"; \
 	$(MAKE) views || failed="$$failed views"; \
 	$(MAKE) port-timing || failed="$$failed port-timing"; \
 	$(MAKE) ir-125 || failed="$$failed ir-125"; \

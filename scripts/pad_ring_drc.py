@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+"""The kit's KLayout DRC decks, main and maximal, on the pad ring cut out of a layout.
+
+The sign-off command's DRC reads no cut layer inside a pad, so a cut that the flow draws over a pad is checked
+here, with every other rule of both decks. The ring's cells are the kit's pads, corners, I/O fillers and bond
+pads. Each ring cell over which the layout draws any shape of its own (a wire, a via, fill: anything outside the
+kit's cells) is cut out with CUT_MARGIN around it, once with everything drawn there and once with the kit's cells
+alone, placed as in the layout; both decks run on both cuts. A marker counts when it lies within MARK_REACH of such
+a cell, so away from the cuts' edges, and the kit's cells alone do not give it (same rule, same shape). Ring cells
+with nothing of the layout's own over them hold only the kit's shapes, and are left out; --cells can narrow the
+check to some kinds of ring cell. Any counted marker fails the check, and so does a deck that does not run to its
+end, prints an error or leaves no report.
+
+The layout is a GDS, or a DEF streamed with the kit's cell layouts as the GDS merge streams it.
+"""
+
+import argparse
+import collections
+import os
+import re
+import subprocess
+import sys
+import time
+
+import klayout.db as kdb
+import klayout.rdb as krdb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+DECKS = {
+    "main": "ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc",
+    "maximal": "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc",
+}
+# the kit's cells of the pad ring, by name
+RING_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_)")
+# The cut reaches this far past a ring cell, and markers count within MARK_REACH of one; a shape cut at a cut's
+# edge gives markers only there.
+CUT_MARGIN = 10.0
+MARK_REACH = 5.0
+# The die's outline (prBoundary) is no mask layer, and covers every ring cell; the cuts leave it out.
+OUTLINE_LAYER = 189
+
+
+def load(path, lefs, gds_files, map_file):
+    if path.endswith(".def"):
+        import merge_gds
+        return merge_gds.read_def(path, lefs, gds_files, map_file)
+    layout = kdb.Layout()
+    layout.read(path)
+    return layout
+
+
+def split(layout, top):
+    """Two new cells: the kit's ring cells as placed, and everything else of the top (its own shapes and other
+    instances), with the ring cells' boxes."""
+    kit = layout.create_cell("PAD_RING_KIT_SOURCE")
+    own = layout.create_cell("PAD_RING_OWN_SOURCE")
+    ring = []
+    for instance in top.each_inst():
+        name = layout.cell(instance.cell_index).name
+        if RING_CELLS.match(name):
+            kit.insert(instance.cell_inst)
+            ring.append((name, instance.bbox()))
+        else:
+            own.insert(instance.cell_inst)
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer != OUTLINE_LAYER:
+            own.shapes(index).insert(top.shapes(index))
+    return kit, own, ring
+
+
+def touched(layout, own, ring, margin, cells):
+    """Ring cells whose names match cells, with a shape of the layout's own within the margin."""
+    grow = int(round(margin / layout.dbu))
+    found = []
+    for name, box in ring:
+        if not cells.match(name):
+            continue
+        area = box.enlarged(grow, grow)
+        for index in layout.layer_indexes():
+            if not own.begin_shapes_rec_touching(index, area).at_end():
+                found.append((name, box))
+                break
+    return found
+
+
+def cut_out(layout, sources, windows, name):
+    """A new top cell holding, for each window, a clip of each source cell."""
+    result = layout.create_cell(name)
+    for window in windows:
+        for source in sources:
+            clipped = layout.clip(source.cell_index(), window)
+            result.insert(kdb.CellInstArray(clipped, kdb.Trans()))
+    return result
+
+
+def run_deck(deck, gds, top_name, report, log, threads, kit):
+    environment = dict(os.environ, KLAYOUT_PATH=os.path.join(kit, "ihp-sg13g2/libs.tech/klayout"))
+    command = ["klayout", "-b", "-r", os.path.join(kit, DECKS[deck]), "-rd", f"input={gds}",
+               "-rd", f"topcell={top_name}", "-rd", f"report={report}", "-rd", f"log={log}.deck",
+               "-rd", f"threads={threads}"]
+    with open(log, "w") as stream:
+        return subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, env=environment)
+
+
+def markers(report):
+    """(rule, shape text, bounding box in um) of every marker in a report database."""
+    database = krdb.ReportDatabase("")
+    database.load(report)
+    found = []
+    for item in database.each_item():
+        rule = database.category_by_id(item.category_id()).name()
+        shapes = []
+        box = kdb.DBox()
+        for value in item.each_value():
+            if value.is_polygon():
+                shape = value.polygon()
+            elif value.is_edge_pair():
+                shape = value.edge_pair()
+            elif value.is_edge():
+                shape = value.edge()
+            elif value.is_box():
+                shape = value.box()
+            else:
+                raise ValueError(f"{report}: marker of rule {rule} with a value that is not a shape: {value}")
+            shapes.append(str(shape))
+            box += shape.bbox()
+        if not shapes:
+            raise ValueError(f"{report}: marker of rule {rule} without a shape")
+        found.append((rule, " ".join(sorted(shapes)), box))
+    return found
+
+
+def inside(region, box, dbu):
+    """Whether a marker's bounding box (um) lies in the region."""
+    shape = kdb.Region(kdb.Box(int(round(box.left / dbu)), int(round(box.bottom / dbu)),
+                               int(round(box.right / dbu)), int(round(box.top / dbu))))
+    return (shape - region).is_empty()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("layout", help="GDS, or DEF with --lef, --gds and --map")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--gds", action="append", default=[])
+    parser.add_argument("--map")
+    parser.add_argument("--out", required=True, help="folder for the cut layouts, reports and logs")
+    parser.add_argument("--threads", type=int, default=2, help="threads of each of the four deck runs")
+    parser.add_argument("--cells", default=".*",
+                        help="only the ring cells whose names match this (Python regular expression, from the start)")
+    args = parser.parse_args()
+    kit = os.environ.get("PDK_ROOT")
+    if not kit:
+        sys.exit("PAD RING DRC FAIL: PDK_ROOT is not set")
+    for deck in DECKS.values():
+        if not os.path.isfile(os.path.join(kit, deck)):
+            sys.exit(f"PAD RING DRC FAIL: the kit's deck {deck} is missing")
+    if args.layout.endswith(".def") and not (args.lef and args.gds and args.map):
+        sys.exit("PAD RING DRC FAIL: a DEF needs --lef, --gds and --map")
+    if not os.path.isfile(args.layout):
+        sys.exit(f"PAD RING DRC FAIL: no layout {args.layout}")
+    os.makedirs(args.out, exist_ok=True)
+    # The decks take a relative report path from the input's folder.
+    out = os.path.abspath(args.out)
+    started = time.time()
+
+    layout = load(args.layout, args.lef, args.gds, args.map)
+    top = layout.top_cell()
+    kit_cells, own, ring = split(layout, top)
+    pads = sum(1 for name, box in ring if name.startswith("sg13g2_IOPad"))
+    if not pads:
+        sys.exit(f"PAD RING DRC FAIL: no pad in {top.name}")
+    checked = touched(layout, own, ring, CUT_MARGIN, re.compile(args.cells))
+    kinds = collections.Counter(re.sub(r"(?<=Filler)\d+$", "", name) for name, box in checked)
+    chosen = "," if args.cells == ".*" else f", of those named {args.cells},"
+    print(f"pad ring of {top.name}: {len(ring)} ring cells ({pads} pads){chosen} {len(checked)} with shapes of "
+          f"the layout's own within {CUT_MARGIN} um: "
+          + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())), flush=True)
+    if not checked:
+        print(f"{time.time() - started:.0f} s")
+        print("PAD RING DRC PASS: the layout draws nothing of its own over the ring")
+        return
+    grow = int(round(CUT_MARGIN / layout.dbu))
+    windows = [box.enlarged(grow, grow) for name, box in checked]
+    cuts = {"design": cut_out(layout, [kit_cells, own], windows, "PAD_RING_DESIGN"),
+            "kit": cut_out(layout, [kit_cells], windows, "PAD_RING_KIT")}
+    files = {}
+    for name, cell in cuts.items():
+        files[name] = os.path.join(out, f"{name}.gds")
+        options = kdb.SaveLayoutOptions()
+        options.select_cell(cell.cell_index())
+        layout.write(files[name], options)
+
+    runs = {}
+    for name in cuts:
+        for deck in DECKS:
+            stem = os.path.join(out, f"{name}_{deck}")
+            for old in (stem + ".lyrdb", stem + ".log", stem + ".log.deck"):
+                if os.path.exists(old):
+                    os.remove(old)
+            runs[(name, deck)] = (run_deck(deck, files[name], cuts[name].name, stem + ".lyrdb", stem + ".log",
+                                           args.threads, kit), stem)
+    failed = []
+    found = {}
+    for (name, deck), (process, stem) in runs.items():
+        status = process.wait()
+        with open(stem + ".log", errors="replace") as stream:
+            text = stream.read()
+        ended = re.search(r"completed in", text)
+        # The deck can print an error and still exit 0.
+        errors = re.findall(r"^ERROR: .*", text, re.MULTILINE)
+        if status != 0 or not ended or errors or not os.path.isfile(stem + ".lyrdb"):
+            failed.append(f"{deck} deck on the {name} cut: exit {status}, {'ended' if ended else 'did not end'}, "
+                          f"{errors[0] if errors else 'no error line'}, see {stem}.log")
+            continue
+        try:
+            found[(name, deck)] = markers(stem + ".lyrdb")
+        except (ValueError, RuntimeError) as error:
+            failed.append(str(error))
+    if failed:
+        for line in failed:
+            print(line)
+        sys.exit("PAD RING DRC FAIL: a deck run did not give a report")
+
+    # markers near a checked ring cell, and those that the kit's cells alone do not give
+    reach = int(round(MARK_REACH / layout.dbu))
+    near = kdb.Region()
+    for name, box in checked:
+        near.insert(box.enlarged(reach, reach))
+    near.merge()
+    counted = 0
+    for deck in DECKS:
+        own_rules = collections.Counter()
+        examples = collections.defaultdict(list)
+        kit_rules = collections.Counter()
+        kit_shapes = set()
+        for rule, shape, box in found[("kit", deck)]:
+            kit_shapes.add((rule, shape))
+            kit_rules[rule] += 1
+        edges = 0
+        for rule, shape, box in found[("design", deck)]:
+            if (rule, shape) in kit_shapes:
+                continue
+            if not inside(near, box, layout.dbu):
+                edges += 1
+                continue
+            own_rules[rule] += 1
+            if len(examples[rule]) < 3:
+                examples[rule].append(f"({box.center().x:.3f}, {box.center().y:.3f})")
+        print(f"{deck} deck: {len(found[('design', deck)])} markers on the layout's cut, "
+              f"{len(found[('kit', deck)])} on the kit cells' alone, {edges} others farther than {MARK_REACH} um "
+              f"from the checked cells (at the cuts' edges), {sum(own_rules.values())} counted")
+        for rule, count in sorted(kit_rules.items()):
+            print(f"  kit cells alone  {rule:<16} {count}")
+        for rule, count in sorted(own_rules.items()):
+            print(f"  COUNTED          {rule:<16} {count} at {'; '.join(examples[rule])} um")
+        counted += sum(own_rules.values())
+    print(f"{time.time() - started:.0f} s")
+    if counted:
+        sys.exit(f"PAD RING DRC FAIL: {counted} markers of the kit's decks in the pad ring")
+    print("PAD RING DRC PASS")
+
+
+if __name__ == "__main__":
+    main()
