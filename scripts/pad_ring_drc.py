@@ -146,6 +146,7 @@ def main():
     parser.add_argument("--map")
     parser.add_argument("--out", required=True, help="folder for the cut layouts, reports and logs")
     parser.add_argument("--threads", type=int, default=2, help="threads of each of the four deck runs")
+    parser.add_argument("--jobs", type=int, default=2, help="deck runs at a time")
     parser.add_argument("--cells", default=".*",
                         help="only the ring cells whose names match this (Python regular expression, from the start)")
     args = parser.parse_args()
@@ -191,19 +192,27 @@ def main():
         options.select_cell(cell.cell_index())
         layout.write(files[name], options)
 
-    runs = {}
-    for name in cuts:
-        for deck in DECKS:
+    # At most --jobs deck runs at a time: on the whole ring of a final GDS each takes about 8 GB.
+    order = [(name, deck) for deck in DECKS for name in cuts]
+    waiting = list(order)
+    running = {}
+    finished = {}
+    while waiting or running:
+        while waiting and len(running) < args.jobs:
+            name, deck = waiting.pop(0)
             stem = os.path.join(out, f"{name}_{deck}")
             for old in (stem + ".lyrdb", stem + ".log", stem + ".log.deck"):
                 if os.path.exists(old):
                     os.remove(old)
-            runs[(name, deck)] = (run_deck(deck, files[name], cuts[name].name, stem + ".lyrdb", stem + ".log",
-                                           args.threads, kit), stem)
+            running[(name, deck)] = (run_deck(deck, files[name], cuts[name].name, stem + ".lyrdb", stem + ".log",
+                                              args.threads, kit), stem)
+        key = next(iter(running))
+        process, stem = running.pop(key)
+        finished[key] = (process.wait(), stem)
     failed = []
     found = {}
-    for (name, deck), (process, stem) in runs.items():
-        status = process.wait()
+    for (name, deck) in order:
+        status, stem = finished[(name, deck)]
         with open(stem + ".log", errors="replace") as stream:
             text = stream.read()
         ended = re.search(r"completed in", text)
