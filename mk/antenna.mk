@@ -61,7 +61,7 @@ antenna-gds-fault:
 	echo "antenna-gds failed the long antenna on $(ANTENNA_FAULT_PAD), as it should"
 
 # The kit's DRC decks, main and maximal, on the pad ring (scripts/pad_ring_drc.py), since the sign-off command's DRC
-# reads no cut inside a pad. PAD_RING_LAYOUT is the final GDS, or a DEF, which the check streams with the kit's
+# takes the kit's pads as black boxes and checks nothing inside them. PAD_RING_LAYOUT is the final GDS, or a DEF, which the check streams with the kit's
 # cells: pad-ring-drc-early checks the floorplan's supply pads and their feeds that way. Each fault target adds one
 # TopVia2 cut on a VDD pad's own cuts under its TopMetal2 pin, as the feeds drew them before release 1.5, which must
 # fail the check on TV2 rules there.

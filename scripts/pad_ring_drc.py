@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """The kit's KLayout DRC decks, main and maximal, on the pad ring cut out of a layout.
 
-The sign-off command's DRC reads no cut layer inside a pad, so a cut that the flow draws over a pad is checked
-here, with every other rule of both decks. The ring's cells are the kit's pads, corners, I/O fillers and bond
+The sign-off command's DRC takes the kit's pads as black boxes and checks nothing inside them, so what the flow
+draws over a pad (the supply feeds' cuts, for one) is checked here, with every rule of both decks. The ring's cells are the kit's pads, corners, I/O fillers and bond
 pads. Each ring cell over which the layout draws any shape of its own (a wire, a via, fill: anything outside the
 kit's cells) is cut out with CUT_MARGIN around it, once with everything drawn there and once with the kit's cells
 alone, placed as in the layout; both decks run on both cuts. A marker counts when it lies within MARK_REACH of such
