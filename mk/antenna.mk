@@ -98,10 +98,11 @@ pad_ring_fault = mkdir -p $(2) && $(PYTHON_KLAYOUT) tests/faults/feed_cut_on_pad
     || { echo "pad-ring-drc failed, but not on markers"; exit 1; }; \
   echo "pad-ring-drc failed the TopVia2 cut on a VDD pad's own cuts, as it should"
 
+# The fault lies in a VDD pad, and the check of the VDD pads alone shows it without the whole ring's memory.
 pad-ring-drc-fault:
 	@test -f $(PAD_RING_LAYOUT) || { echo "PAD RING DRC FAIL: no layout $(PAD_RING_LAYOUT)"; exit 1; }
 	rm -rf $(PAD_RING_DIR)-fault
-	$(call pad_ring_fault,$(PAD_RING_LAYOUT),$(PAD_RING_DIR)-fault)
+	$(call pad_ring_fault,$(PAD_RING_LAYOUT),$(PAD_RING_DIR)-fault,PAD_RING_CELLS=sg13g2_IOPadVdd)
 
 pad-ring-drc-early-fault: $(S)/floorplan/floorplan.odb
 	rm -rf $(S)/padring-early-fault
