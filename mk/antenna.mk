@@ -73,8 +73,11 @@ PAD_RING_TIMEOUT ?= 7200
 # feeds lie over the core supply pads, sg13g2_IOPadVdd and sg13g2_IOPadVss, and the early check takes those.
 PAD_RING_CELLS ?= .*
 PAD_RING_EARLY_CELLS = sg13g2_IOPadV
+# On a final GDS each side of the ring is cut and checked on its own, to bound memory (one deck run on the whole
+# ring of release 1.5's GDS took over 26 GB).
+PAD_RING_FLAGS ?= --by-side
 PAD_RING_CHECK = timeout $(PAD_RING_TIMEOUT) $(PYTHON_KLAYOUT) scripts/pad_ring_drc.py --threads $(PAD_RING_THREADS) \
-  --cells '$(PAD_RING_CELLS)' \
+  --cells '$(PAD_RING_CELLS)' $(PAD_RING_FLAGS) \
   $(foreach lef,$(LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) --map $(PLATFORM)/sg13g2.map
 
 .PHONY: pad-ring-drc pad-ring-drc-fault pad-ring-drc-early pad-ring-drc-early-fault
@@ -86,7 +89,7 @@ pad-ring-drc:
 
 pad-ring-drc-early: $(S)/floorplan/floorplan.odb
 	$(MAKE) --no-print-directory pad-ring-drc PAD_RING_LAYOUT=$(S)/floorplan/floorplan.def PAD_RING_DIR=$(S)/padring-early \
-	  PAD_RING_CELLS='$(PAD_RING_EARLY_CELLS)' 
+	  PAD_RING_CELLS='$(PAD_RING_EARLY_CELLS)' PAD_RING_FLAGS=
 
 pad_ring_fault = mkdir -p $(2) && $(PYTHON_KLAYOUT) tests/faults/feed_cut_on_pad.py $(1) $(2)/$(notdir $(1)) && \
   if $(MAKE) --no-print-directory pad-ring-drc PAD_RING_LAYOUT=$(2)/$(notdir $(1)) PAD_RING_DIR=$(2)/check $(3) \
@@ -102,8 +105,8 @@ pad_ring_fault = mkdir -p $(2) && $(PYTHON_KLAYOUT) tests/faults/feed_cut_on_pad
 pad-ring-drc-fault:
 	@test -f $(PAD_RING_LAYOUT) || { echo "PAD RING DRC FAIL: no layout $(PAD_RING_LAYOUT)"; exit 1; }
 	rm -rf $(PAD_RING_DIR)-fault
-	$(call pad_ring_fault,$(PAD_RING_LAYOUT),$(PAD_RING_DIR)-fault,PAD_RING_CELLS=sg13g2_IOPadVdd)
+	$(call pad_ring_fault,$(PAD_RING_LAYOUT),$(PAD_RING_DIR)-fault,PAD_RING_CELLS=sg13g2_IOPadVdd PAD_RING_FLAGS=)
 
 pad-ring-drc-early-fault: $(S)/floorplan/floorplan.odb
 	rm -rf $(S)/padring-early-fault
-	$(call pad_ring_fault,$(S)/floorplan/floorplan.def,$(S)/padring-early-fault,PAD_RING_CELLS='$(PAD_RING_EARLY_CELLS)')
+	$(call pad_ring_fault,$(S)/floorplan/floorplan.def,$(S)/padring-early-fault,PAD_RING_CELLS='$(PAD_RING_EARLY_CELLS)' PAD_RING_FLAGS=)

@@ -147,6 +147,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the cut layouts, reports and logs")
     parser.add_argument("--threads", type=int, default=2, help="threads of each of the four deck runs")
     parser.add_argument("--jobs", type=int, default=2, help="deck runs at a time")
+    parser.add_argument("--by-side", action="store_true",
+                        help="cut and check each side of the ring on its own, one after the other, to bound memory")
     parser.add_argument("--cells", default=".*",
                         help="only the ring cells whose names match this (Python regular expression, from the start)")
     args = parser.parse_args()
@@ -181,18 +183,57 @@ def main():
         print(f"{time.time() - started:.0f} s")
         print("PAD RING DRC PASS: the layout draws nothing of its own over the ring")
         return
+    batches = {"ring": checked}
+    if args.by_side:
+        batches = collections.defaultdict(list)
+        die = top.bbox()
+        for name, box in checked:
+            near = {"west": box.left - die.left, "east": die.right - box.right, "south": box.bottom - die.bottom,
+                    "north": die.top - box.top}
+            batches[min(near, key=near.get)].append((name, box))
+    totals = {deck: collections.Counter() for deck in DECKS}
+    counts = {deck: collections.Counter() for deck in DECKS}
+    examples = {deck: collections.defaultdict(list) for deck in DECKS}
+    kit_rules = {deck: collections.Counter() for deck in DECKS}
+    for label, cells in sorted(batches.items()):
+        failed = check_batch(layout, kit_cells, own, cells, label, out, args, kit, totals, counts, examples, kit_rules)
+        if failed:
+            for line in failed:
+                print(line)
+            sys.exit("PAD RING DRC FAIL: a deck run did not give a report")
+        if len(batches) > 1:
+            print(f"{label}: {len(cells)} ring cells, {time.time() - started:.0f} s", flush=True)
+    counted = 0
+    for deck in DECKS:
+        print(f"{deck} deck: {totals[deck]['design']} markers on the layout's cut, {totals[deck]['kit']} on the kit "
+              f"cells' alone, {totals[deck]['edges']} others farther than {MARK_REACH} um from the checked cells (at "
+              f"the cuts' edges), {sum(counts[deck].values())} counted")
+        for rule, count in sorted(kit_rules[deck].items()):
+            print(f"  kit cells alone  {rule:<16} {count}")
+        for rule, count in sorted(counts[deck].items()):
+            print(f"  COUNTED          {rule:<16} {count} at {'; '.join(examples[deck][rule])} um")
+        counted += sum(counts[deck].values())
+    print(f"{time.time() - started:.0f} s")
+    if counted:
+        sys.exit(f"PAD RING DRC FAIL: {counted} markers of the kit's decks in the pad ring")
+    print("PAD RING DRC PASS")
+
+
+def check_batch(layout, kit_cells, own, checked, label, out, args, kit, totals, counts, examples, kit_rules):
+    """Both decks on the cuts of some ring cells; adds to the tallies, and returns the runs that failed."""
     grow = int(round(CUT_MARGIN / layout.dbu))
     windows = [box.enlarged(grow, grow) for name, box in checked]
-    cuts = {"design": cut_out(layout, [kit_cells, own], windows, "PAD_RING_DESIGN"),
-            "kit": cut_out(layout, [kit_cells], windows, "PAD_RING_KIT")}
+    prefix = "" if label == "ring" else f"{label}_"
+    cuts = {"design": cut_out(layout, [kit_cells, own], windows, f"PAD_RING_DESIGN_{label.upper()}"),
+            "kit": cut_out(layout, [kit_cells], windows, f"PAD_RING_KIT_{label.upper()}")}
     files = {}
     for name, cell in cuts.items():
-        files[name] = os.path.join(out, f"{name}.gds")
+        files[name] = os.path.join(out, f"{prefix}{name}.gds")
         options = kdb.SaveLayoutOptions()
         options.select_cell(cell.cell_index())
         layout.write(files[name], options)
 
-    # At most --jobs deck runs at a time: on the whole ring of a final GDS each takes about 8 GB.
+    # At most --jobs deck runs at a time: on the whole ring of a final GDS one took over 26 GB.
     order = [(name, deck) for deck in DECKS for name in cuts]
     waiting = list(order)
     running = {}
@@ -200,7 +241,7 @@ def main():
     while waiting or running:
         while waiting and len(running) < args.jobs:
             name, deck = waiting.pop(0)
-            stem = os.path.join(out, f"{name}_{deck}")
+            stem = os.path.join(out, f"{prefix}{name}_{deck}")
             for old in (stem + ".lyrdb", stem + ".log", stem + ".log.deck"):
                 if os.path.exists(old):
                     os.remove(old)
@@ -219,17 +260,16 @@ def main():
         # The deck can print an error and still exit 0.
         errors = re.findall(r"^ERROR: .*", text, re.MULTILINE)
         if status != 0 or not ended or errors or not os.path.isfile(stem + ".lyrdb"):
-            failed.append(f"{deck} deck on the {name} cut: exit {status}, {'ended' if ended else 'did not end'}, "
-                          f"{errors[0] if errors else 'no error line'}, see {stem}.log")
+            failed.append(f"{deck} deck on the {label} {name} cut: exit {status}, "
+                          f"{'ended' if ended else 'did not end'}, {errors[0] if errors else 'no error line'}, "
+                          f"see {stem}.log")
             continue
         try:
             found[(name, deck)] = markers(stem + ".lyrdb")
         except (ValueError, RuntimeError) as error:
             failed.append(str(error))
     if failed:
-        for line in failed:
-            print(line)
-        sys.exit("PAD RING DRC FAIL: a deck run did not give a report")
+        return failed
 
     # markers near a checked ring cell, and those that the kit's cells alone do not give
     reach = int(round(MARK_REACH / layout.dbu))
@@ -237,37 +277,23 @@ def main():
     for name, box in checked:
         near.insert(box.enlarged(reach, reach))
     near.merge()
-    counted = 0
     for deck in DECKS:
-        own_rules = collections.Counter()
-        examples = collections.defaultdict(list)
-        kit_rules = collections.Counter()
         kit_shapes = set()
         for rule, shape, box in found[("kit", deck)]:
             kit_shapes.add((rule, shape))
-            kit_rules[rule] += 1
-        edges = 0
+            kit_rules[deck][rule] += 1
+        totals[deck]["design"] += len(found[("design", deck)])
+        totals[deck]["kit"] += len(found[("kit", deck)])
         for rule, shape, box in found[("design", deck)]:
             if (rule, shape) in kit_shapes:
                 continue
             if not inside(near, box, layout.dbu):
-                edges += 1
+                totals[deck]["edges"] += 1
                 continue
-            own_rules[rule] += 1
-            if len(examples[rule]) < 3:
-                examples[rule].append(f"({box.center().x:.3f}, {box.center().y:.3f})")
-        print(f"{deck} deck: {len(found[('design', deck)])} markers on the layout's cut, "
-              f"{len(found[('kit', deck)])} on the kit cells' alone, {edges} others farther than {MARK_REACH} um "
-              f"from the checked cells (at the cuts' edges), {sum(own_rules.values())} counted")
-        for rule, count in sorted(kit_rules.items()):
-            print(f"  kit cells alone  {rule:<16} {count}")
-        for rule, count in sorted(own_rules.items()):
-            print(f"  COUNTED          {rule:<16} {count} at {'; '.join(examples[rule])} um")
-        counted += sum(own_rules.values())
-    print(f"{time.time() - started:.0f} s")
-    if counted:
-        sys.exit(f"PAD RING DRC FAIL: {counted} markers of the kit's decks in the pad ring")
-    print("PAD RING DRC PASS")
+            counts[deck][rule] += 1
+            if len(examples[deck][rule]) < 3:
+                examples[deck][rule].append(f"({box.center().x:.3f}, {box.center().y:.3f})")
+    return []
 
 
 if __name__ == "__main__":
