@@ -6,25 +6,29 @@ design, each a flat core with seven SRAMs inside a ring of 56 pads.
 ``evaporite`` has 24 lanes (48 lags). Its release 1.1 is the flow's own
 layout, and its release 1.2 adds a checkerboard background to the memory
 BIST by an ECO on release 1.1's routed layout. ``evaporite64`` has 32 lanes
-(64 lags) and a layout of its own from synthesis, released as 1.3. The flow
-is a sequence of our own Tcl stages under make, with Python for the
-floorplan, pins, the ECO and the checks. Which tool runs each step, and its
+(64 lags) and a layout of its own from synthesis, released as 1.3, and with
+clock gates as 1.4. Releases 1.5 and 1.6 are releases 1.2 and 1.4 with the
+supply feeds drawn anew (design review F1), and are what the tree builds.
+The flow is a sequence of our own Tcl stages under make, with Python for
+the floorplan, pins, the ECO and the checks. Which tool runs each step, and its
 version, is listed in the tools folder's own notes (Tools, section Steps).
 
-Every release is built from the same tree:
+Every layout is built from the same tree, releases 1.1 to 1.4 with the
+feeds of releases 1.5 and 1.6, so that their routed DEFs differ from those
+released by the feed cuts alone (record padring-1):
 
 ======= ================================= ======================== ==================== ==================================
 Release Sources                           Layout                   Views                Sign-off
 ======= ================================= ======================== ==================== ==================================
 1.1     ``rtl/``, ``tb/``                 ``build/flow``           ``views/``           ``make signoff-base``,
                                                                                         ``signoff/evaporite.toml``
-1.2     the tree with ``eco/*.patch``     ``build/eco/flow``       ``eco/views/``       ``make signoff``,
-        (``build/eco/src``)                                                             ``signoff/evaporite_eco.toml``
+1.2,    the tree with ``eco/*.patch``     ``build/eco/flow``       ``eco/views/``       ``make signoff``,
+1.5     (``build/eco/src``)                                                             ``signoff/evaporite_eco.toml``
 1.3     the tree with ``eco/*.patch``     ``build/e64/flow``       ``e64/views/``       ``make signoff-e64``,
         and ``e64/lanes32.patch``                                                       ``signoff/evaporite64.toml``
         (``build/e64/src``)
-1.4     release 1.3's copy with           ``build/e64/power/flow`` ``e64/power/views/`` ``make signoff-power``,
-        ``e64/power.patch``                                                             ``signoff/evaporite64_power.toml``
+1.4,    release 1.3's copy with           ``build/e64/power/flow`` ``e64/power/views/`` ``make signoff-power``,
+1.6     ``e64/power.patch``                                                             ``signoff/evaporite64_power.toml``
         (``build/e64/power/src``)
 ======= ================================= ======================== ==================== ==================================
 
@@ -264,6 +268,9 @@ Target                           Check                                          
                                  against the technology's figures
 ``antenna-gds``                  the kit's antenna deck and a stricter copy of it on   ``antenna-gds-fault``
                                  the final GDS, beside the sign-off command
+``pad-ring-drc``                 the kit's main and maximal DRC decks on the pad       ``pad-ring-drc-fault``
+                                 ring cut out of the final GDS, whose pads the
+                                 sign-off command's DRC takes as black boxes
 ``eco-timing``                   setup and hold through every net that the ECO         none
                                  changed
 ``spares``                       the spare list, its used cells and the reach          ``spares-fault``,
@@ -318,7 +325,12 @@ damaged copy). ``make bist-proof`` proves that the soft reset is on whenever
 register holds the same word with and without mutant 17, each with claims
 that must fail. ``make e64-mutant17`` runs the derivative's workload with
 memory BIST started at four points on a copy with mutant 17, on the design
-and on a control copy, and compares their port traces.
+and on a control copy, and compares their port traces. ``make spi-frames``
+runs the second bench of the chip (``tests/spi``: read frames cut short
+inside their data bits or broken by ``rst_n``, and ``spi_miso`` outside a
+read's data bits) on the RTL from X and with the SPI slave from all zeros,
+and ``make spi-frames-fault`` runs it on a copy whose ``spi_miso`` register
+lost its reset, which must fail (design review F2, record spi-1).
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -328,8 +340,11 @@ model's own tests and its case check, the test command (the sign-off
 command's ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage``
 checks on ``signoff/evaporite.toml``), the flow through placed timing,
 equivalence, the early sign-off run, the floorplan check and its fault, the
-gate-level checks of the placed netlist and their faults, the memory BIST
-and map read register proofs, and the bond pad check and its fault. For
+gate-level checks of the placed netlist and their faults, the kit's DRC
+decks on the floorplan's supply pads and feeds (``make pad-ring-drc-early``)
+and its fault, the SPI frames bench on the RTL (``make spi-frames``) and its
+fault, the memory BIST and map read register proofs, and the bond pad check
+and its fault. For
 release 1.2 it makes the patched copy, runs ``lock``, ``design`` and
 ``bench`` on ``signoff/evaporite_eco.toml``, synthesizes the copy and runs
 the memory BIST and the bridge on its netlist and RTL. For release 1.3 it
@@ -594,3 +609,55 @@ In run power-proof (commit ``639f7d2``) all 32 jobs passed in 259 s, each
 proof unbounded (record power-proof); the longest is the correlator array's,
 253 s. It runs in ``make signoff-power`` and as the last step of CI
 (336 s there, in a CI run of 1,312 s on commit ``8f17b14``).
+
+Releases 1.5 and 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.5 and 1.6 are releases 1.2 and 1.4 with the supply feeds drawn
+anew (design review F1, record padring-1). The feeds' straps on the six VDD
+pads start on each pad's own TopMetal2 pin, and the flow had drawn an array
+of TopVia2 cuts onto the pad's bus there, on top of the pad's own cuts,
+which its LEF does not show. The merged cuts broke the kit's TV2.a and TV2.b
+in the GDS of every release up to 1.4; the sign-off command's DRC takes the
+kit's pads as black boxes and so passed them. ``flow/pdn.tcl`` now draws no
+cuts onto a pad's bus where the strap starts on the pad's own pin. Each
+routed DEF loses those cuts alone (1,136 on ``evaporite``, 1,152 on
+``evaporite64``), so every cell, wire, timing and power figure is that of
+releases 1.2 and 1.4, and the committed views are unchanged. The digests
+that ``check-base``, ``check-eco``, ``check-e64`` and ``check-power`` hold
+are those of the new layouts. ``make pad-ring-drc`` runs the kit's main and
+maximal decks on the pad ring of the final GDS in ``make signoff``, ``make
+signoff-e64`` and ``make signoff-power``, and CI runs them on the
+floorplan's supply pads, each with its fault.
+
+Release 1.5 was built from a clean clone of commit ``5ffc6b5``, and signed
+off there by ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` (run
+signoff-16) and the ``--release`` run on the same build. Release 1.6 was
+built in a copy of the tree at that commit, with ``build/`` empty, and
+signed off there by ``make signoff-power`` (signoff-15) and its
+``--release`` run; its routed DEF is the one that the commit pins. Both
+whole runs failed only the pad ring check, which was stopped by hand for
+memory (one deck run on the whole ring of release 1.5's GDS passed 26 GB)
+and then run again on its own on the same builds, each side of the ring by
+itself (commit ``953074a``). The sign-off command's figures all equal those
+of releases 1.2 and 1.4, so ``runs/signoff.csv`` did not change (records
+release-1.5 and release-1.6).
+
+============================ ====================== ============================= ============================= ================
+Target                       Required               Release 1.5                   Release 1.6                   Run
+============================ ====================== ============================= ============================= ================
+sign-off command, whole run  SIGNOFF PASS           32 passed                     30 passed                     signoff-16, -15
+sign-off command, release    SIGNOFF PASS           33 passed                     32 passed                     release rows
+setup WNS, sign-off          no violation           +0.489 ns (``spi_miso``)      +0.438 ns (``spi_miso``)      signoff-16, -15
+hold WNS, sign-off           no violation           +0.091 ns                     +0.095 ns                     signoff-16, -15
+port paths, bond pads        no violation           +0.410 ns                     +0.369 ns                     signoff-16, -15
+static drop, 1.25 x power    2% a rail              0.418% VDD, 0.422% VSS        0.408% VDD, 0.411% VSS        signoff-16, -15
+supply pad current, most     -                      10.95 mA (VDD south)          10.18 mA (VDD south)          signoff-16, -15
+DRC, sign-off command        no marker              0                             0                             signoff-16, -15
+DRC, pad ring                no marker counted      0 (pads and corners)          0 (pads and corners)          padring-1
+antennas, own decks          no marker              0                             0                             signoff-16, -15
+============================ ====================== ============================= ============================= ================
+
+The VDD pads now feed the core through their own cuts alone, so the pad
+currents moved a little: the most loaded pad carries 10.95 mA against 10.85
+on ``evaporite`` and 10.18 mA against 10.11 on ``evaporite64``.

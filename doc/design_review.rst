@@ -630,6 +630,62 @@ signoff-14 is release 1.4's whole run (runs table).
      - power-proof: 32 jobs, PROOF PASS; all unbounded (PDR, k-induction,
        the equivalence tool's proof or a path check)
 
+Faults found after release 1.4
+------------------------------
+
+Two faults passed every test and the sign-off command on releases 1.2 and
+1.4: one in the layout of all four releases, and one mutant of the RTL that
+the chip's ports show. Releases 1.5 and 1.6 carry the layout fix; the RTL is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The kit's DRC deck finds TV2.a and TV2.b (TopVia2 width and space)
+       over all six VDD pads of every release: the supply feeds' straps on
+       TopMetal2 start on each VDD pad's own TopMetal2 pin, and the feeds
+       drew an array of TopVia2 cuts onto the pad's bus there, where the pad
+       has TopVia2 cuts of its own that its LEF does not show. The sign-off
+       command's DRC takes the kit's pads as black boxes and checks nothing
+       inside them, so it passed them.
+     - serious
+     - The feeds draw no cuts onto a pad's bus where the strap starts on
+       the pad's own TopMetal2 pin (the VSS pads, which have none, keep
+       theirs). Releases 1.5 and 1.6 are releases 1.2 and 1.4 rebuilt so:
+       every routed DEF loses only those cuts. The kit's main and maximal
+       decks now run on the pad ring (``make pad-ring-drc``, in ``make
+       signoff`` and ``make signoff-power``), and on the supply pads of the
+       floorplan in CI (``make pad-ring-drc-early``), each with a fault
+       that puts one such cut back.
+     - padring-1 (the VDD pads of release 1.2 fail; the pads and corners
+       of releases 1.5 and 1.6, and each fault), ``pad-ring-drc-early`` and
+       its fault in CI
+   * - F2
+     - The ``spi_miso`` register loses its reset (``rtl/spi_slave.sv``, the
+       assignment of 0 under ``frame_rst_n``). A read frame cut short while
+       ``spi_miso`` is high, or broken by ``rst_n``, leaves it high, and the
+       next frame drives ``spi_miso`` high from ``spi_cs_n`` falling to the
+       first falling ``spi_sck`` edge, where the interface says it is low.
+       The locked bench never cuts a read inside its data bits.
+     - minor
+     - None needed in the design, which clears the register as specified.
+       A second bench (``tests/spi``, listed in every sign-off
+       configuration) cuts reads after 1, 7, 16 and 31 data bits and breaks
+       one with ``rst_n``, and checks ``spi_miso`` right after ``spi_cs_n``
+       falls, in every command and turnaround bit, and while ``spi_cs_n`` is
+       high. ``make spi-frames`` runs it from X and with the SPI slave
+       two-state from zeros; its fault (the mutant as a patch) fails every
+       run but the first frame's from zeros.
+     - spi-1; the test command in CI; mutation checks of signoff-15 and
+       signoff-16
+
 Mutation check
 --------------
 

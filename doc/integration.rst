@@ -931,11 +931,35 @@ group with a free cell of every kind.
 Open items
 ----------
 
-- Release 1.4 (``evaporite64``) is signed off by its whole run,
-  signoff-14, and its release run (record release-1.4). Release 1.3 is
-  signed off by signoff-9 and its release run, release 1.2 by signoff-7 and
-  its release run, with nothing pending, and release 1.1 by signoff-5. The
-  items below are limits of what was checked, not failures.
+- Release 1.6 (``evaporite64``) is signed off by its whole run,
+  signoff-15, and its release run, release 1.5 (``evaporite``) by
+  signoff-16 and its release run (records release-1.6 and release-1.5),
+  with nothing pending. The items below are limits of what was checked, not
+  failures.
+- Releases 1.1 to 1.4 passed the sign-off command (signoff-5, signoff-7,
+  signoff-9, signoff-14), but their GDS break the kit's TV2.a and TV2.b at
+  the six VDD pads, where the supply feeds' cuts fall on the pads' own
+  (design review F1, record padring-1). The sign-off command's DRC takes
+  the kit's pads as black boxes and checks nothing inside them. Releases 1.5
+  and 1.6 replace releases 1.2 and 1.4.
+- ``make pad-ring-drc`` stands in for the sign-off command's DRC inside the
+  pad ring. It counts a marker of the kit's main or maximal deck only where
+  the kit's cells alone, cut out the same way, do not give it, and only
+  within 5 um of a ring cell over which the layout draws a shape of its own;
+  the rest of the 10 um margin holds the cuts' edges and is not judged there,
+  and the space between the ring and the core is left to the sign-off
+  command. On the final GDS of releases 1.5 and 1.6 it ran on the 56 pads
+  and 4 corners only (records release-1.5 and release-1.6): the whole ring
+  with the I/O fillers and bond pads, as ``make pad-ring-drc`` takes it,
+  took over 11 minutes a side for the main deck alone and was not run to
+  its end, so nothing checked what the layout draws over the fillers and
+  bond pads there. Markers that the kit's cells give alone (the bond pad's
+  Pad.fR and others inside the pad cells) are listed by rule and not
+  counted. CI runs it on the floorplan's supply pads only.
+- The second bench (``tests/spi``) counts in the sign-off command's
+  mutation and coverage checks, but not at a release, where the locked bench
+  alone counts; at a release the ``spi_miso`` register's reset is tested by
+  ``make spi-frames`` and CI, not by the sign-off command.
 - There are no ATPG patterns or stuck-at coverage figure for the scan
   chains, because no ATPG tool is installed on the machine that built the
   chip. The chains are flushed on the routed netlist, which shows that they

@@ -64,6 +64,12 @@ signoff-14  sign-off       815d9b4   +0.438   0.000   +0.095  -          0      
 release     release bars   815d9b4   +0.438   0.000   +0.095  -          0       1,163,716    release-1.4
 power-proof proofs         639f7d2   -        -       -       -          -       -            power-proof
 crossings-1 crossings      aee0a1c   -        -       -       -          -       -            crossings-1
+spi-1       function       3028cc9   -        -       -       -          -       -            spi-1
+padring-1   pad ring DRC   5ffc6b5   -        -       -       -          5,953   -            padring-1
+signoff-15  sign-off       5ffc6b5*  +0.438   0.000   +0.095  -          0       1,163,716    release-1.6
+signoff-16  sign-off       e43f6fd   +0.489   0.000   +0.091  -          0       991,693      release-1.5
+release     release bars   5ffc6b5*  +0.438   0.000   +0.095  -          0       1,163,716    release-1.6
+release     release bars   e43f6fd*  +0.489   0.000   +0.091  -          0       991,693      release-1.5
 =========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
@@ -126,6 +132,16 @@ same build.
 power-proof is ``make power-proof``, the proofs that release 1.4's clock
 gates keep release 1.3's function, made on the two source copies of the
 working tree at the named commit.
+spi-1 is ``make spi-frames`` and its fault at the commit that adds the
+second bench. padring-1 is the pad ring check of the layouts before and
+after the supply feeds were drawn anew; its DRC figure is the markers that
+it counted on release 1.2's GDS at the VDD pads (the new layouts: 0).
+signoff-15 is release 1.6's whole run in a copy of the tree at the named
+commit with ``build/`` empty, whose routed DEF is the one that the commit
+pins, and signoff-16 release 1.5's from a clean clone (records release-1.6
+and release-1.5); the two ``release`` rows after them are their release
+runs on the same builds, whose trees held the pad ring check's script and
+make file of later commits, which the sign-off command does not read.
 crossings-1 is the crossing and ``rebuilt`` checks of all four
 configurations after their crossing reasons were restated, on the four
 layouts rebuilt from the named commit, each equal to its release's.
