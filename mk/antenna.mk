@@ -61,10 +61,13 @@ antenna-gds-fault:
 	echo "antenna-gds failed the long antenna on $(ANTENNA_FAULT_PAD), as it should"
 
 # The kit's DRC decks, main and maximal, on the pad ring (scripts/pad_ring_drc.py), since the sign-off command's DRC
-# takes the kit's pads as black boxes and checks nothing inside them. PAD_RING_LAYOUT is the final GDS, or a DEF, which the check streams with the kit's
-# cells: pad-ring-drc-early checks the floorplan's supply pads and their feeds that way. Each fault target adds one
-# TopVia2 cut on a VDD pad's own cuts under its TopMetal2 pin, as the feeds drew them before release 1.5, which must
-# fail the check on TV2 rules there.
+# takes the kit's pads as black boxes and checks nothing inside them. PAD_RING_LAYOUT is the final GDS, or a DEF,
+# which the check streams with the kit's cells: pad-ring-drc-early checks the floorplan's supply pads and their feeds
+# that way. On a final GDS every ring cell (pads, corners, I/O fillers and bond pads) has shapes of the layout's own
+# near it, and the check takes the whole ring in one cut. Each fault target adds one TopVia2 cut on a VDD pad's own
+# cuts under its TopMetal2 pin, as the feeds drew them before release 1.5, which must fail the check on TV2 rules
+# there; on a final GDS a second fault puts a cut too wide in a cell of its own in a VDD pad, which the decks report
+# inside that cell, and which must fail the check on TV2.a.
 PAD_RING_LAYOUT ?= $(S)/final/evaporite.gds
 PAD_RING_DIR ?= $(S)/padring
 PAD_RING_THREADS ?= 2
@@ -73,9 +76,8 @@ PAD_RING_TIMEOUT ?= 7200
 # feeds lie over the core supply pads, sg13g2_IOPadVdd and sg13g2_IOPadVss, and the early check takes those.
 PAD_RING_CELLS ?= .*
 PAD_RING_EARLY_CELLS = sg13g2_IOPadV
-# On a final GDS each side of the ring is cut and checked on its own, to bound memory (one deck run on the whole
-# ring of release 1.5's GDS took over 26 GB).
-PAD_RING_FLAGS ?= --by-side
+# --by-side cuts and checks each side of the ring on its own
+PAD_RING_FLAGS ?=
 PAD_RING_CHECK = timeout $(PAD_RING_TIMEOUT) $(PYTHON_KLAYOUT) scripts/pad_ring_drc.py --threads $(PAD_RING_THREADS) \
   --cells '$(PAD_RING_CELLS)' $(PAD_RING_FLAGS) \
   $(foreach lef,$(LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) --map $(PLATFORM)/sg13g2.map
@@ -91,22 +93,24 @@ pad-ring-drc-early: $(S)/floorplan/floorplan.odb
 	$(MAKE) --no-print-directory pad-ring-drc PAD_RING_LAYOUT=$(S)/floorplan/floorplan.def PAD_RING_DIR=$(S)/padring-early \
 	  PAD_RING_CELLS='$(PAD_RING_EARLY_CELLS)' PAD_RING_FLAGS=
 
-pad_ring_fault = mkdir -p $(2) && $(PYTHON_KLAYOUT) tests/faults/feed_cut_on_pad.py $(1) $(2)/$(notdir $(1)) && \
+# $(1) layout, $(2) folder, $(3) the check's make variables, $(4) the fault's options, $(5) the rules it must break
+pad_ring_fault = mkdir -p $(2) && $(PYTHON_KLAYOUT) tests/faults/feed_cut_on_pad.py $(1) $(2)/$(notdir $(1)) $(4) && \
   if $(MAKE) --no-print-directory pad-ring-drc PAD_RING_LAYOUT=$(2)/$(notdir $(1)) PAD_RING_DIR=$(2)/check $(3) \
     > $(2)/check.log 2>&1; then cat $(2)/check.log; echo "pad-ring-drc passed a TopVia2 cut on a pad's own"; exit 1; fi; \
   cat $(2)/check.log; \
-  grep -E "^  COUNTED +TV2\.[ab] " $(2)/check.log > /dev/null \
-    || { echo "pad-ring-drc failed, but not on TV2.a or TV2.b"; exit 1; }; \
+  grep -E "^  COUNTED +$(5) " $(2)/check.log > /dev/null \
+    || { echo "pad-ring-drc failed, but not on $(5)"; exit 1; }; \
   grep -E "^PAD RING DRC FAIL: [0-9]+ markers" $(2)/check.log > /dev/null \
     || { echo "pad-ring-drc failed, but not on markers"; exit 1; }; \
-  echo "pad-ring-drc failed the TopVia2 cut on a VDD pad's own cuts, as it should"
+  echo "pad-ring-drc failed the TopVia2 cut on a VDD pad ($(5)), as it should"
 
-# The fault lies in a VDD pad, and the check of the VDD pads alone shows it without the whole ring's memory.
+# The faults lie in a VDD pad, and the check of the VDD pads alone shows them.
 pad-ring-drc-fault:
 	@test -f $(PAD_RING_LAYOUT) || { echo "PAD RING DRC FAIL: no layout $(PAD_RING_LAYOUT)"; exit 1; }
-	rm -rf $(PAD_RING_DIR)-fault
-	$(call pad_ring_fault,$(PAD_RING_LAYOUT),$(PAD_RING_DIR)-fault,PAD_RING_CELLS=sg13g2_IOPadVdd PAD_RING_FLAGS=)
+	rm -rf $(PAD_RING_DIR)-fault $(PAD_RING_DIR)-fault-cell
+	$(call pad_ring_fault,$(PAD_RING_LAYOUT),$(PAD_RING_DIR)-fault,PAD_RING_CELLS=sg13g2_IOPadVdd PAD_RING_FLAGS=,,TV2\.[ab])
+	$(call pad_ring_fault,$(PAD_RING_LAYOUT),$(PAD_RING_DIR)-fault-cell,PAD_RING_CELLS=sg13g2_IOPadVdd PAD_RING_FLAGS=,--own-cell,TV2\.a)
 
 pad-ring-drc-early-fault: $(S)/floorplan/floorplan.odb
 	rm -rf $(S)/padring-early-fault
-	$(call pad_ring_fault,$(S)/floorplan/floorplan.def,$(S)/padring-early-fault,PAD_RING_CELLS='$(PAD_RING_EARLY_CELLS)' PAD_RING_FLAGS=)
+	$(call pad_ring_fault,$(S)/floorplan/floorplan.def,$(S)/padring-early-fault,PAD_RING_CELLS='$(PAD_RING_EARLY_CELLS)' PAD_RING_FLAGS=,,TV2\.[ab])

@@ -2,14 +2,18 @@
 """The kit's KLayout DRC decks, main and maximal, on the pad ring cut out of a layout.
 
 The sign-off command's DRC takes the kit's pads as black boxes and checks nothing inside them, so what the flow
-draws over a pad (the supply feeds' cuts, for one) is checked here, with every rule of both decks. The ring's cells are the kit's pads, corners, I/O fillers and bond
-pads. Each ring cell over which the layout draws any shape of its own (a wire, a via, fill: anything outside the
-kit's cells) is cut out with CUT_MARGIN around it, once with everything drawn there and once with the kit's cells
-alone, placed as in the layout; both decks run on both cuts. A marker counts when it lies within MARK_REACH of such
-a cell, so away from the cuts' edges, and the kit's cells alone do not give it (same rule, same shape). Ring cells
-with nothing of the layout's own over them hold only the kit's shapes, and are left out; --cells can narrow the
-check to some kinds of ring cell. Any counted marker fails the check, and so does a deck that does not run to its
-end, prints an error or leaves no report.
+draws over a pad (the supply feeds' cuts, for one) is checked here, with every rule of both decks. The ring's cells
+are the kit's pads, corners, I/O fillers and bond pads. Every ring cell over which the layout draws any shape of its
+own (a wire, a via, fill: anything outside the kit's cells) is checked, with CUT_MARGIN around it. On each side of
+the ring those windows are joined into their bounding box, so that the cut holds each shape once and keeps the
+kit's cells whole, as cells: the decks' hierarchical mode then checks each kind of pad once, not once a window. The
+cut is made twice, once with everything drawn there and once with the kit's cells alone, placed as in the layout,
+and both decks run on both cuts. A marker counts when it lies within MARK_REACH of a checked cell, so away from the
+cuts' edges, and the kit's cells alone do not give it (same rule, same shape, in the top cell's coordinates: a
+deck reports a marker inside the cell where it finds it, and that is placed as the cell is). Ring cells with
+nothing of the layout's own near them hold only the kit's shapes, and are left out; --cells can narrow the check
+to some kinds of ring cell. Any counted marker fails the check, and so does a deck that does not run to its end,
+prints an error or leaves no report.
 
 The layout is a GDS, or a DEF streamed with the kit's cell layouts as the GDS merge streams it.
 """
@@ -84,6 +88,54 @@ def touched(layout, own, ring, margin, cells):
     return found
 
 
+def side_of(box, die):
+    """The side of the ring that a ring cell lies on: the die's edge nearest to it."""
+    near = {"west": box.left - die.left, "east": die.right - box.right, "south": box.bottom - die.bottom,
+            "north": die.top - box.top}
+    return min(near, key=near.get)
+
+
+def boxes_of(region):
+    """Boxes that cover a region: the bounding box of each of its merged parts, and again while two overlap."""
+    while True:
+        merged = region.merged()
+        boxes = kdb.Region()
+        for polygon in merged.each():
+            boxes.insert(polygon.bbox())
+        if all(polygon.is_box() for polygon in boxes.merged().each()) and boxes.count() == boxes.merged().count():
+            return boxes.merged()
+        region = boxes
+
+
+def disjoint(region):
+    """Boxes that cover a merged region of boxes without overlapping: its horizontal slabs."""
+    result = []
+    for polygon in region.merged().each():
+        for part in polygon.decompose_trapezoids(kdb.Polygon.TD_htrapezoids):
+            if not part.is_box():
+                raise ValueError(f"cut region has a part that is not a box: {part}")
+            result.append(part.bbox())
+    return result
+
+
+def windows_of(checked, die, grow, by_side):
+    """The cut's boxes, by batch: every checked ring cell with grow around it lies inside them, and within a batch
+    no two overlap, so that no shape is cut out twice. On each side of the ring the windows that touch or overlap
+    are joined into their bounding box; a batch is a side, or the whole ring."""
+    sides = collections.defaultdict(kdb.Region)
+    members = collections.defaultdict(list)
+    for name, box in checked:
+        side = side_of(box, die)
+        sides[side].insert(box.enlarged(grow, grow))
+        members[side].append((name, box))
+    if by_side:
+        return {side: (members[side], disjoint(boxes_of(region))) for side, region in sides.items()}
+    ring = kdb.Region()
+    for region in sides.values():
+        ring += boxes_of(region)
+    return {"ring": ([cell for side in members for cell in members[side]], disjoint(ring))}
+
+
 def cut_out(layout, sources, windows, name):
     """A new top cell holding, for each window, a clip of each source cell."""
     result = layout.create_cell(name)
@@ -103,31 +155,52 @@ def run_deck(deck, gds, top_name, report, log, threads, kit):
         return subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, env=environment)
 
 
+def placements(database, cell_id, memo):
+    """Every transformation from a cell of a report database to its top cell, one for each placement."""
+    if cell_id in memo:
+        return memo[cell_id]
+    cell = database.cell_by_id(cell_id)
+    if cell.name() == database.top_cell_name and not cell.variant():
+        found = [kdb.DCplxTrans()]
+    else:
+        found = []
+        for reference in cell.each_reference():
+            found += [outer * reference.trans for outer in placements(database, reference.parent_cell_id, memo)]
+        if not found:
+            raise ValueError(f"marker cell {cell.qname()} is not placed in {database.top_cell_name}")
+    memo[cell_id] = found
+    return found
+
+
 def markers(report):
-    """(rule, shape text, bounding box in um) of every marker in a report database."""
+    """(rule, shape text, bounding box in um) of every marker in a report database, in the top cell's coordinates:
+    a marker in a cell placed more than once is one marker at each placement."""
     database = krdb.ReportDatabase("")
     database.load(report)
     found = []
+    memo = {}
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
-        shapes = []
-        box = kdb.DBox()
+        values = []
         for value in item.each_value():
             if value.is_polygon():
-                shape = value.polygon()
+                values.append(value.polygon())
             elif value.is_edge_pair():
-                shape = value.edge_pair()
+                values.append(value.edge_pair())
             elif value.is_edge():
-                shape = value.edge()
+                values.append(value.edge())
             elif value.is_box():
-                shape = value.box()
+                values.append(value.box())
             else:
                 raise ValueError(f"{report}: marker of rule {rule} with a value that is not a shape: {value}")
-            shapes.append(str(shape))
-            box += shape.bbox()
-        if not shapes:
+        if not values:
             raise ValueError(f"{report}: marker of rule {rule} without a shape")
-        found.append((rule, " ".join(sorted(shapes)), box))
+        for placement in placements(database, item.cell_id(), memo):
+            shapes = [placement * shape for shape in values]
+            box = kdb.DBox()
+            for shape in shapes:
+                box += shape.bbox()
+            found.append((rule, " ".join(sorted(str(shape) for shape in shapes)), box))
     return found
 
 
@@ -148,7 +221,7 @@ def main():
     parser.add_argument("--threads", type=int, default=2, help="threads of each of the four deck runs")
     parser.add_argument("--jobs", type=int, default=2, help="deck runs at a time")
     parser.add_argument("--by-side", action="store_true",
-                        help="cut and check each side of the ring on its own, one after the other, to bound memory")
+                        help="cut and check each side of the ring on its own, one after the other")
     parser.add_argument("--cells", default=".*",
                         help="only the ring cells whose names match this (Python regular expression, from the start)")
     args = parser.parse_args()
@@ -183,20 +256,15 @@ def main():
         print(f"{time.time() - started:.0f} s")
         print("PAD RING DRC PASS: the layout draws nothing of its own over the ring")
         return
-    batches = {"ring": checked}
-    if args.by_side:
-        batches = collections.defaultdict(list)
-        die = top.bbox()
-        for name, box in checked:
-            near = {"west": box.left - die.left, "east": die.right - box.right, "south": box.bottom - die.bottom,
-                    "north": die.top - box.top}
-            batches[min(near, key=near.get)].append((name, box))
+    grow = int(round(CUT_MARGIN / layout.dbu))
+    batches = windows_of(checked, top.bbox(), grow, args.by_side)
     totals = {deck: collections.Counter() for deck in DECKS}
     counts = {deck: collections.Counter() for deck in DECKS}
     examples = {deck: collections.defaultdict(list) for deck in DECKS}
     kit_rules = {deck: collections.Counter() for deck in DECKS}
-    for label, cells in sorted(batches.items()):
-        failed = check_batch(layout, kit_cells, own, cells, label, out, args, kit, totals, counts, examples, kit_rules)
+    for label, (cells, windows) in sorted(batches.items()):
+        failed = check_batch(layout, kit_cells, own, cells, windows, label, out, args, kit, totals, counts, examples,
+                             kit_rules)
         if failed:
             for line in failed:
                 print(line)
@@ -219,10 +287,8 @@ def main():
     print("PAD RING DRC PASS")
 
 
-def check_batch(layout, kit_cells, own, checked, label, out, args, kit, totals, counts, examples, kit_rules):
+def check_batch(layout, kit_cells, own, checked, windows, label, out, args, kit, totals, counts, examples, kit_rules):
     """Both decks on the cuts of some ring cells; adds to the tallies, and returns the runs that failed."""
-    grow = int(round(CUT_MARGIN / layout.dbu))
-    windows = [box.enlarged(grow, grow) for name, box in checked]
     prefix = "" if label == "ring" else f"{label}_"
     cuts = {"design": cut_out(layout, [kit_cells, own], windows, f"PAD_RING_DESIGN_{label.upper()}"),
             "kit": cut_out(layout, [kit_cells], windows, f"PAD_RING_KIT_{label.upper()}")}
@@ -233,7 +299,7 @@ def check_batch(layout, kit_cells, own, checked, label, out, args, kit, totals, 
         options.select_cell(cell.cell_index())
         layout.write(files[name], options)
 
-    # At most --jobs deck runs at a time: on the whole ring of a final GDS one took over 26 GB.
+    # at most --jobs deck runs at a time
     order = [(name, deck) for deck in DECKS for name in cuts]
     waiting = list(order)
     running = {}
