@@ -70,7 +70,9 @@ antenna-gds-fault:
 # inside that cell, and which must fail the check on TV2.a.
 PAD_RING_LAYOUT ?= $(S)/final/evaporite.gds
 PAD_RING_DIR ?= $(S)/padring
-PAD_RING_THREADS ?= 2
+# One thread a deck run: with two, the maximal deck crashed once on release 1.6's ring (signal 11 in a worker thread
+# of its hierarchical processing), where the same cut had passed before.
+PAD_RING_THREADS ?= 1
 PAD_RING_TIMEOUT ?= 7200
 # Ring cells to check, by the start of their names (a Python regular expression). At the floorplan the layout's
 # feeds lie over the core supply pads, sg13g2_IOPadVdd and sg13g2_IOPadVss, and the early check takes those.

@@ -218,7 +218,7 @@ def main():
     parser.add_argument("--gds", action="append", default=[])
     parser.add_argument("--map")
     parser.add_argument("--out", required=True, help="folder for the cut layouts, reports and logs")
-    parser.add_argument("--threads", type=int, default=2, help="threads of each of the four deck runs")
+    parser.add_argument("--threads", type=int, default=1, help="threads of each of the four deck runs")
     parser.add_argument("--jobs", type=int, default=2, help="deck runs at a time")
     parser.add_argument("--by-side", action="store_true",
                         help="cut and check each side of the ring on its own, one after the other")
