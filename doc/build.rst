@@ -630,32 +630,37 @@ maximal decks on the pad ring of the final GDS in ``make signoff``, ``make
 signoff-e64`` and ``make signoff-power``, and CI runs them on the
 floorplan's supply pads, each with its fault.
 
-Release 1.5 was built from a clean clone of commit ``5ffc6b5``, and signed
-off there by ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` (run
-signoff-16) and the ``--release`` run on the same build. Release 1.6 was
-built in a copy of the tree at that commit, with ``build/`` empty, and
-signed off there by ``make signoff-power`` (signoff-15) and its
-``--release`` run; its routed DEF is the one that the commit pins. Both
-whole runs failed only the pad ring check, which was stopped by hand for
-memory (one deck run on the whole ring of release 1.5's GDS passed 26 GB)
-and then run again on its own on the same builds, each side of the ring by
-itself (commit ``953074a``). The sign-off command's figures all equal those
-of releases 1.2 and 1.4, so ``runs/signoff.csv`` did not change (records
-release-1.5 and release-1.6).
+From a clean clone of commit ``88d17da``, with ``build/`` empty, ``make
+signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` built release 1.5 (the base,
+the patched copy, the ECO and its GDS, each digest equal to the pinned one),
+gave SIGNOFF PASS at ``evaporite`` on the ECO's configuration and passed
+every own check, the pad ring check over the whole ring of the final GDS
+among them (run signoff-18, record release-1.5). In another clean clone of
+that commit, ``make signoff-power`` built release 1.6 and gave SIGNOFF PASS,
+but its pad ring check failed when the maximal deck crashed in one of its
+worker threads (signoff-17). Commit ``da23118`` runs each deck with one
+thread; brought to it, the same clone reran ``make signoff-power`` on the
+same build, which rebuilt nothing, gave SIGNOFF PASS, passed every own
+check and held releases 1.3 and 1.5, rebuilt in that clone, to their
+digests (signoff-19, record release-1.6). ``signoff/pending`` does not
+exist: nothing is open. The ``--release`` runs were made on builds of the
+same layouts at commit ``5ffc6b5`` (records release-1.5 and release-1.6).
+The sign-off command's figures all equal those of releases 1.2 and 1.4, so
+``runs/signoff.csv`` did not change.
 
 ============================ ====================== ============================= ============================= ================
 Target                       Required               Release 1.5                   Release 1.6                   Run
 ============================ ====================== ============================= ============================= ================
-sign-off command, whole run  SIGNOFF PASS           32 passed                     30 passed                     signoff-16, -15
+sign-off command, whole run  SIGNOFF PASS           32 passed                     31 passed                     signoff-18, -19
 sign-off command, release    SIGNOFF PASS           33 passed                     32 passed                     release rows
-setup WNS, sign-off          no violation           +0.489 ns (``spi_miso``)      +0.438 ns (``spi_miso``)      signoff-16, -15
-hold WNS, sign-off           no violation           +0.091 ns                     +0.095 ns                     signoff-16, -15
-port paths, bond pads        no violation           +0.410 ns                     +0.369 ns                     signoff-16, -15
-static drop, 1.25 x power    2% a rail              0.418% VDD, 0.422% VSS        0.408% VDD, 0.411% VSS        signoff-16, -15
-supply pad current, most     -                      10.95 mA (VDD south)          10.18 mA (VDD south)          signoff-16, -15
-DRC, sign-off command        no marker              0                             0                             signoff-16, -15
-DRC, pad ring                no marker counted      0 (pads and corners)          0 (pads and corners)          padring-1
-antennas, own decks          no marker              0                             0                             signoff-16, -15
+setup WNS, sign-off          no violation           +0.489 ns (``spi_miso``)      +0.438 ns (``spi_miso``)      signoff-18, -19
+hold WNS, sign-off           no violation           +0.091 ns                     +0.095 ns                     signoff-18, -19
+port paths, bond pads        no violation           +0.410 ns                     +0.369 ns                     signoff-18, -19
+static drop, 1.25 x power    2% a rail              0.418% VDD, 0.422% VSS        0.408% VDD, 0.411% VSS        signoff-18, -19
+supply pad current, most     -                      10.95 mA (VDD south)          10.18 mA (VDD south)          signoff-18, -19
+DRC, sign-off command        no marker              0                             0                             signoff-18, -19
+DRC, pad ring                no marker counted      0 (whole ring, 184 cells)     0 (whole ring, 296 cells)     signoff-18, -19
+antennas, own decks          no marker              0                             0                             signoff-18, -19
 ============================ ====================== ============================= ============================= ================
 
 The VDD pads now feed the core through their own cuts alone, so the pad

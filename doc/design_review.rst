@@ -636,7 +636,8 @@ Faults found after release 1.4
 Two faults passed every test and the sign-off command on releases 1.2 and
 1.4: one in the layout of all four releases, and one mutant of the RTL that
 the chip's ports show. Releases 1.5 and 1.6 carry the layout fix; the RTL is
-unchanged.
+unchanged. A third finding is a weakness of the check that was added for the
+first.
 
 .. list-table::
    :header-rows: 1
@@ -664,9 +665,9 @@ unchanged.
        signoff`` and ``make signoff-power``), and on the supply pads of the
        floorplan in CI (``make pad-ring-drc-early``), each with a fault
        that puts one such cut back.
-     - padring-1 (the VDD pads of release 1.2 fail; the pads and corners
-       of releases 1.5 and 1.6, and each fault), ``pad-ring-drc-early`` and
-       its fault in CI
+     - padring-1 (the VDD pads of release 1.2 fail), padring-2 (the whole
+       ring of releases 1.5 and 1.6, and each fault), the whole runs signoff-18
+       and signoff-19, ``pad-ring-drc-early`` and its fault in CI
    * - F2
      - The ``spi_miso`` register loses its reset (``rtl/spi_slave.sv``, the
        assignment of 0 under ``frame_rst_n``). A read frame cut short while
@@ -683,8 +684,23 @@ unchanged.
        high. ``make spi-frames`` runs it from X and with the SPI slave
        two-state from zeros; its fault (the mutant as a patch) fails every
        run but the first frame's from zeros.
-     - spi-1; the test command in CI; mutation checks of signoff-15 and
-       signoff-16
+     - spi-1; the test command in CI; mutation checks of signoff-15 to
+       signoff-19
+   * - F3
+     - The pad ring check read each marker of the kit's decks in the top
+       cell's coordinates, but a deck reports a marker inside the cell where
+       it finds it, in that cell's coordinates. A fault inside one of the
+       layout's own cells (a via or fill cell) over a ring cell landed far
+       from the ring and was taken for a marker at the cut's edge: a
+       TopVia2 cut 1.2 um wide in a cell of its own over a VDD pad passed
+       the check.
+     - serious (in the check)
+     - The check places each marker at every placement of its cell before
+       it judges it and compares it with the kit cells' own. Its fault
+       (``tests/faults/feed_cut_on_pad.py --own-cell``) runs in ``make
+       pad-ring-drc-fault`` beside the cut on the pad's own cuts.
+     - padring-2 (the old check passes the fault, the new one counts 2
+       TV2.a); the faults of signoff-18 and signoff-19
 
 Mutation check
 --------------

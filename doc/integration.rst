@@ -931,11 +931,12 @@ group with a free cell of every kind.
 Open items
 ----------
 
-- Release 1.6 (``evaporite64``) is signed off by its whole run,
-  signoff-15, and its release run, release 1.5 (``evaporite``) by
-  signoff-16 and its release run (records release-1.6 and release-1.5),
-  with nothing pending. The items below are limits of what was checked, not
-  failures.
+- Release 1.6 (``evaporite64``) is signed off by its whole run from a
+  clean checkout, signoff-19 (``make signoff-power``), and release 1.5
+  (``evaporite``) by signoff-18 (``make signoff``): SIGNOFF PASS at every level
+  and every own check passed in each, with nothing pending (records
+  release-1.6 and release-1.5). The items below are limits of what was
+  checked, not failures.
 - Releases 1.1 to 1.4 passed the sign-off command (signoff-5, signoff-7,
   signoff-9, signoff-14), but their GDS break the kit's TV2.a and TV2.b at
   the six VDD pads, where the supply feeds' cuts fall on the pads' own
@@ -948,13 +949,9 @@ Open items
   within 5 um of a ring cell over which the layout draws a shape of its own;
   the rest of the 10 um margin holds the cuts' edges and is not judged there,
   and the space between the ring and the core is left to the sign-off
-  command. On the final GDS of releases 1.5 and 1.6 it ran on the 56 pads
-  and 4 corners only (records release-1.5 and release-1.6): the whole ring
-  with the I/O fillers and bond pads, as ``make pad-ring-drc`` takes it,
-  took over 11 minutes a side for the main deck alone and was not run to
-  its end, so nothing checked what the layout draws over the fillers and
-  bond pads there. Markers that the kit's cells give alone (the bond pad's
-  Pad.fR and others inside the pad cells) are listed by rule and not
+  command. On a final GDS it takes the whole ring (pads, corners, I/O
+  fillers and bond pads) in one cut. Markers that the kit's cells give alone
+  (Pad.fR where a bond pad meets its pad, Pad.kR and Pad.d1R) are listed by rule and not
   counted. CI runs it on the floorplan's supply pads only.
 - The second bench (``tests/spi``) counts in the sign-off command's
   mutation and coverage checks, but not at a release, where the locked bench

@@ -70,6 +70,10 @@ signoff-15  sign-off       5ffc6b5*  +0.438   0.000   +0.095  -          0      
 signoff-16  sign-off       e43f6fd   +0.489   0.000   +0.091  -          0       991,693      release-1.5
 release     release bars   5ffc6b5*  +0.438   0.000   +0.095  -          0       1,163,716    release-1.6
 release     release bars   e43f6fd*  +0.489   0.000   +0.091  -          0       991,693      release-1.5
+padring-2   pad ring DRC   88d17da   -        -       -       -          0       -            padring-2
+signoff-17  sign-off       88d17da   +0.438   0.000   +0.095  -          0       1,163,716    release-1.6
+signoff-18  sign-off       88d17da   +0.489   0.000   +0.091  -          0       991,693      release-1.5
+signoff-19  sign-off       da23118   +0.438   0.000   +0.095  -          0       1,163,716    release-1.6
 =========== ============== ========= ======== ======= ======= ========== ======= ============ ========================
 
 ``*`` syn-1 was made from that commit's tree with ``LANES`` = 32 in
@@ -142,6 +146,15 @@ pins, and signoff-16 release 1.5's from a clean clone (records release-1.6
 and release-1.5); the two ``release`` rows after them are their release
 runs on the same builds, whose trees held the pad ring check's script and
 make file of later commits, which the sign-off command does not read.
+padring-2 is the pad ring check with each side cut as one box and the
+markers placed in the top cell, on the final GDS of releases 1.5 and 1.6 and
+with its faults; its DRC figure is the markers counted over the whole ring of
+both. signoff-17 and signoff-18 are the whole runs of releases 1.6 and 1.5
+(``make signoff-power`` and ``make signoff``) from clean clones of the named
+commit with ``build/`` empty: in signoff-18 every own check passed too, and
+signoff-17 failed its pad ring check on a crash of a deck. signoff-19 is
+``make signoff-power`` again in signoff-17's clone, brought to the named
+commit, on the same build.
 crossings-1 is the crossing and ``rebuilt`` checks of all four
 configurations after their crossing reasons were restated, on the four
 layouts rebuilt from the named commit, each equal to its release's.

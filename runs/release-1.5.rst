@@ -10,8 +10,52 @@ F1, record padring-1). Its routed ECO DEF differs from release 1.2's by
 base from release 1.1's (``4177f9b2…a9``); function, netlists, cells,
 wires, views, configuration and limits are release 1.2's.
 
-Whole run
----------
+Sign-off run
+------------
+
+A clean clone of commit ``88d17da``, with ``build/`` empty and the locked
+limits beside it, ran ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record``
+(run signoff-18) in 10,609 s: it built release 1.1's layout with the new
+feeds (``check-base``: ``4177f9b2…a9``), the patched copy, the ECO
+(``check-eco``: ``a470d252…b9``), the GDS and the views, ran the sign-off
+command and every own check, and ended ``make signoff: all passed``::
+
+   SIGNOFF PASS evaporite: 32 passed; not applicable: levels, record
+
+``record`` wrote its 16 figures to ``runs/signoff.csv``, each equal to
+release 1.2's, so the file did not change. ``lock`` 3 of 3, ``rebuilt`` 10
+of 10, ``frozen`` 3 of 3 (0 cells moved or removed, 307 added), ``goals`` 8
+of 8, ``faults`` 1 of 1, DRC 3 of 3 in 3,411 s (768 Pad.fR markers where a
+bond pad meets its I/O cell noted and not counted, the kit's pads as black
+boxes), mutants 29 of 30 and 20 of 20 with the second bench. Setup +0.489 ns
+(slow corner, function mode), hold +0.091 ns (fast corner), static drop
+0.34%, power 48.1 mW.
+
+Own checks of the same run, each passed:
+
+- ``antenna-gds``: kit deck and strict copy, no marker.
+- ``pad-ring-drc``: 184 ring cells (56 pads, 4 corners, 68 I/O fillers, 56
+  bond pads), all with shapes of the layout's own within 10 um, in one cut;
+  main deck 768 markers on the layout's cut, all given by the kit's cells
+  alone; maximal deck 5,018, of which 619 the kit cells' and 4,399 at the
+  cut's outline; **0 counted, PAD RING DRC PASS** in 1,181 s (two threads a
+  deck run, as that commit ran them).
+- ``pad-ring-drc-fault``: the cut on a VDD pad's own cuts, 4 TV2.b counted
+  (303 s); the cut 1.2 um wide in a cell of its own, 2 TV2.a counted
+  (233 s); each PAD RING DRC FAIL, as it should.
+- ``views`` (scan chains of 2,758, 2,759 and 2,758 flops, spares 2.23%,
+  146.3 um), ``port-timing`` (PORT TIMING PASS, 34 ports, worst +0.410 ns,
+  ``spi_miso``), ``ir-125`` (0.418% on VDD and 0.422% on VSS at 1.25 x
+  power, most loaded pad ``u_pad_vdd_south_0`` at 10.95 mA, 43.72 mA on
+  each rail) and its fault, ``check-bond-pad``, ``check-final`` (75 passed)
+  and its fault, ``eco-timing`` (+1.866 ns setup at the slow corner, +0.190
+  ns hold at the fast corner in shift mode, through the ECO's nets),
+  ``spares-used-fault``, ``scan-pair-fault``, the gate-level checks (scan
+  flush, reset from X, memory BIST with both backgrounds) and their damaged
+  netlists, ``gate-pair-fault``, and the bridge on the RTL and the netlist.
+
+Earlier whole run
+-----------------
 
 A clean clone of commit ``5ffc6b5``, with ``build/`` empty and the locked
 limits beside it, built the base, the patched copy and the ECO (``make
@@ -66,7 +110,7 @@ other, PAD RING DRC FAIL, as it should (193 s).
 Release run
 -----------
 
-``signoff run signoff/evaporite_eco.toml --release`` on the same build, with
+``signoff run signoff/evaporite_eco.toml --release`` on signoff-16's build, with
 its own output folder, the clone at commit ``e43f6fd`` with the pad ring
 check's script and make file of ``953074a`` (which no stage and no check of
 the sign-off command reads)::
@@ -81,14 +125,14 @@ release over 10,000 cells.
 ============================ ====================== =========================== ================
 Target                       Required               Measured                    Run
 ============================ ====================== =========================== ================
-setup WNS, sign-off          no violation           +0.489 ns (``spi_miso``)    signoff-16
-hold WNS, sign-off           no violation           +0.091 ns (fast corner)     signoff-16
-port paths, bond pads        no violation           +0.410 ns (``spi_miso``)    signoff-16
-ECO: cells moved, removed    0, 0                   0, 0                        signoff-16
-ECO: cells added, nets       at most 315, 706       307, 688                    signoff-16
-static drop, 1.25 x power    2% a rail              0.418% VDD, 0.422% VSS      signoff-16
-supply pad current, most     -                      10.95 mA (VDD south)        signoff-16
-DRC, sign-off command        no marker              0 (pads as black boxes)     signoff-16
-DRC, pad ring                no marker counted      0 (pads and corners)        padring-1
-mutants                      26 of 30, 14 of 20     29 of 30, 20 of 20          signoff-16
+setup WNS, sign-off          no violation           +0.489 ns (``spi_miso``)    signoff-18
+hold WNS, sign-off           no violation           +0.091 ns (fast corner)     signoff-18
+port paths, bond pads        no violation           +0.410 ns (``spi_miso``)    signoff-18
+ECO: cells moved, removed    0, 0                   0, 0                        signoff-18
+ECO: cells added, nets       at most 315, 706       307, 688                    signoff-18
+static drop, 1.25 x power    2% a rail              0.418% VDD, 0.422% VSS      signoff-18
+supply pad current, most     -                      10.95 mA (VDD south)        signoff-18
+DRC, sign-off command        no marker              0 (pads as black boxes)     signoff-18
+DRC, pad ring                no marker counted      0 (whole ring)              signoff-18
+mutants                      26 of 30, 14 of 20     29 of 30, 20 of 20          signoff-18
 ============================ ====================== =========================== ================
